@@ -381,6 +381,15 @@ Utilisation is the standard-cell area at the start of placement (after scan inse
 without taps or fill) over the core area less the SRAM footprints and halos, strips
 included in the halos. It starts at 45%.
 
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen, and the outline with it. The die is 2,805.54 x 1,754.20 um (1.60:1).
+The floorplan sizes it from the synthesized cell area and the scan estimate, which give
+44.7% by the count above, and placement starts at 45.2% (``place_10``). The floorplan
+check fails on any other die. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test.
+
 Manufacturability rules
 -----------------------
 

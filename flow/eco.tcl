@@ -1,10 +1,17 @@
-# Timing repair on the routed database
+# Timing and antenna repair on the routed database
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
 set_thread_count $threads
 read_corners
-read_db $build/6_route.odb
+
+# Repair the antennas on the routed wires first, in a session of its own, so that this session's global router
+# starts from the database alone.
+file mkdir $build/eco
+exec env ANTENNA_DB=$build/6_route.odb ANTENNA_OUT=$build/eco/antennas.odb ANTENNA_COUNT=$reports/eco_antennas_before.txt \
+  [info nameofexecutable] -no_init -exit -threads $threads $root/flow/eco_antennas.tcl >@ stdout 2>@ stderr
+set antenna_before [string trim [read [open $reports/eco_antennas_before.txt]]]
+read_db $build/eco/antennas.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set ::clock_tree_built 1
@@ -16,7 +23,6 @@ source $rules_dir/clock_routing.tcl
 # Extract each corner of a database in a session of its own, with the kit's rules for it, and read the result. An
 # extraction in this session left the routed wires in a form that the detailed router then stopped on (DRT-1010,
 # non-orthogonal wires), on nets that the repair had not touched.
-file mkdir $build/eco
 proc extract_corners {db name} {
   foreach corner $::corners {
     set spef $::build/eco/$name.$corner.spef
@@ -27,14 +33,14 @@ proc extract_corners {db name} {
 }
 
 # time both corners on the routed wires
-extract_corners $build/6_route.odb route
+extract_corners $build/eco/antennas.odb route
 report_worst_slack -max > $reports/eco_before.txt
 report_worst_slack -min >> $reports/eco_before.txt
 report_tns >> $reports/eco_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_before.txt
 puts [read [open $reports/eco_before.txt]]
 
-# Note each cell's master and place, so that the nets of new, resized or moved cells can be found after the repair.
+# Note each cell's master and place, so that the nets of new, resized or moved cells can be counted after the repair.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -75,32 +81,33 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: [llength [lsort -unique $strengthened]] clock tree cells strengthened"
 
+# Take the wires off every signal net, so that the whole design is routed again along its guides after the repair.
+# Routing only the changed nets into the routed design converged far more slowly than a whole route: 42,054
+# violations fell to 12,045 in 8 iterations for 1,148 nets, and 40,434 to 276 in 23 for the 288 nets of an antenna
+# round, against 65,814 to 0 in 22 for the whole design. With the wires still in place, the global router's
+# incremental update ran for over 15 minutes without an end. The extracted parasitics stay with the timer.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Repair slew, setup and hold on the extracted wires, with the global router open for the changed nets. The new and
 # changed nets have no extracted parasitics, so repair times them by wire load until they are routed.
 global_route -start_incremental
-repair_design
+set eco_slew_margin 10
+repair_design -slew_margin $eco_slew_margin
 set eco_setup_margin 0.05
 repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize the new and resized cells only: lock the others in place for it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Legalize the new and resized cells, and let their neighbours give way, since every net is routed again below. With
+# the other cells locked, one new buffer landed 214 um from where repair had put it.
 set_padding
-detailed_placement -max_displacement {1000 160}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+detailed_placement
 check_placement -verbose
 
-# Take the wires off every net with a new, resized or moved cell, and route those nets again.
+# Count the nets with a new, resized or moved cell.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -112,32 +119,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $changed] nets to route again"
+puts "eco: [dict size $changed] nets with new, resized or moved cells"
+
+# global routes of the changed nets, then every net in detail
+set start [clock seconds]
 global_route -end_incremental
+puts "eco: global routing of the changed nets in [expr {[clock seconds] - $start}] s"
 global_connect
 detailed_route -droute_end_iter $route_iterations -or_seed $route_seed -output_drc $reports/eco_drc.rpt -verbose 1
 
-# Repair the antennas of the routed nets again, and route what that changes.
-set kept_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
-if {[check_antennas]} {
-  foreach net $kept_nets {
-    $net setDoNotTouch 0
-  }
-  set standing [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
-  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin
-  foreach net $kept_nets {
-    $net setDoNotTouch 1
-  }
-  legalize_diodes $standing
-  check_placement -verbose
-  global_connect
-  detailed_route -droute_end_iter $route_iterations -or_seed $route_seed -output_drc $reports/eco_drc.rpt -verbose 1
-}
+# antennas on the new wires
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
 write_db $build/6_eco.odb
 
@@ -156,6 +147,7 @@ if {[file exists $reports/eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
 }
 set metrics [open $reports/eco_metrics.txt w]
+puts $metrics "antenna_nets_before $antenna_before"
 puts $metrics "changed_nets [dict size $changed]"
 puts $metrics "router_markers $markers"
 puts $metrics "antenna_nets $antenna_nets"

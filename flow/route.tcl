@@ -15,37 +15,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 detailed_route -droute_end_iter $route_iterations -or_seed $route_seed \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
-write_db $build/6_0_route_first.odb
 
-# Repair the antenna violations left on the routed wires with diodes, and route the changed nets again, for at most
-# three rounds while the count falls. The port nets are opened for the repair and kept again after it.
-set antenna_rounds 3
-set_padding
-set kept_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
-set violations [check_antennas]
-for {set round 1} {$round <= $antenna_rounds && $violations > 0} {incr round} {
-  puts "route: antenna round $round, $violations nets violate"
-  foreach net $kept_nets {
-    $net setDoNotTouch 0
-  }
-  set standing [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
-  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin
-  foreach net $kept_nets {
-    $net setDoNotTouch 1
-  }
-  legalize_diodes $standing
-  check_placement -verbose
-  global_connect
-  detailed_route -droute_end_iter $route_iterations -or_seed $route_seed -output_drc $reports/route_drc.rpt -verbose 1
-  set left [check_antennas]
-  if {$left >= $violations} {
-    set violations $left
-    break
-  }
-  set violations $left
-}
-
-# antennas on the routed wires
+# Count the antenna violations on the routed wires. The ECO stage repairs them together with timing, because each
+# repair that changes nets costs the router about a whole route on this design.
 set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
 write_db $build/6_route.odb
 

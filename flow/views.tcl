@@ -8,7 +8,14 @@ read_liberty [dict get $corner_libraries $corner]
 read_liberty $sram_lib
 read_db $build/6_final.odb
 set ::clock_tree_built 1
-read_constraints $root/constraints/func.sdc
+
+# Read the functional constraints without their input drive, because a model written with it counts the driving
+# cell into the arcs of every input, the clocks too, and the chip's own drivers time the ports.
+set lines [split [read [open $root/constraints/func.sdc]] "\n"]
+set views_sdc [open $build/views_func.sdc w]
+puts $views_sdc [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] "\n"]
+close $views_sdc
+read_constraints $build/views_func.sdc
 
 # Extract the routed wires with the kit's rules for the corner.
 source [file join [file dirname [info script]] extraction.tcl]

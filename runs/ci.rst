@@ -82,6 +82,14 @@ ci_948e48b, on the row-strip floorplan.
      - faf4388
      - pass (4 threads, a detailed route and an ECO run beside it)
      - 14 min 43 s
+   * - ci_832da10
+     - 832da10
+     - pass (6 threads, a detailed route beside it)
+     - 16 min 44 s
+   * - ci_46aa804
+     - 46aa804
+     - pass (7 threads, a detailed route beside it)
+     - 16 min 18 s
 
 Lines from the log of ci_5255ddf:
 

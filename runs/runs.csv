@@ -124,3 +124,6 @@ ci_fa5c9c0,CI on a clean checkout (pass; 4 threads beside a detailed route and a
 eco_route12_first,ECO stage on the first route of route_12 (setup -1.00 to +0.031 ns on the kit extraction; 68 clock cells strengthened; 84 slew buffers; 16 hold buffers; 1148 nets rerouted; router 42054 to 12045 in 8 iterations then stopped; scratch folder),0.031,0.000,0.101,,12045,,,,647e5c8,signoff_route12.rst
 route_12_antenna_round_1,first antenna round of route_12 (1450 diodes for 288 nets; router 40434 to 319 in 20 iterations; still running when recorded),,,,,319,,,,5608893,signoff_route12.rst
 ci_faf4388,CI on a clean checkout (pass; 4 threads beside a detailed route and an ECO run),-0.378,-0.378,0.139,,,503468,39703,45.2,faf4388,ci.rst
+ci_832da10,CI on a clean checkout (pass; 6 threads beside a detailed route),-0.378,-0.378,0.139,,,503468,39703,45.2,832da10,ci.rst
+ci_46aa804,CI on a clean checkout (pass; 7 threads beside a detailed route),-0.378,-0.378,0.139,,,503468,39703,45.2,46aa804,ci.rst
+check_floorplan_outline,floorplan check with the frozen outline on the placed database of route_12's build (pass) and with a wrong height of 1740.40 um given by --outline (fails with 1 failure),,,,,,,,,uncommitted on 46aa804,ci.rst

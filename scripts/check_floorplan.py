@@ -19,6 +19,9 @@ except ImportError:
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+# outline frozen at RTL freeze, in um
+FROZEN_OUTLINE = (2805.54, 1754.20)
+
 
 def read_settings(path):
     """Read the plain 'set name value' lines of the flow settings, braces kept as lists."""
@@ -118,6 +121,8 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"))
     parser.add_argument("--metrics", help="the placement metrics file; default: reports/ beside the database")
+    parser.add_argument("--outline", nargs=2, type=float, default=FROZEN_OUTLINE, metavar=("WIDTH", "HEIGHT"),
+                        help="the frozen die outline in um")
     args = parser.parse_args()
 
     # Rerun under OpenROAD's Python, which has the database reader.
@@ -138,6 +143,13 @@ def main():
     die = block.getDieArea()
     check = Check()
     print(f"check_floorplan: {args.odb}, die {die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um")
+
+    # outline
+    before = check.failures
+    width, height = args.outline
+    check.expect((die.xMin(), die.yMin()) == (0, 0) and (die.dx(), die.dy()) == (round(width * dbu), round(height * dbu)),
+                 f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, frozen outline {width:.2f} x {height:.2f} um")
+    check.section(f"outline {width:.2f} x {height:.2f} um", before)
 
     # macros
     before = check.failures

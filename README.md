@@ -20,7 +20,8 @@ in `runs/place.png` (`place_8`).
 
 ## State
 
-The RTL passes its testbench, and the committed flow builds the full-size design from
+The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/specification.rst`). After the
+freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL passes its testbench, and the committed flow builds the full-size design from
 synthesis through detailed routing. Its router reached 0 violations in 22 iterations
 (`route_12`). Met4 strips beside the long SRAM edges now make the router reach the
 SRAMs' edge pins by vias, which removed the markers that no route had cleared (DR29,
@@ -60,7 +61,7 @@ figure. The table gives each target with the latest figure and the run that made
 | antenna violations after global routing | 0 | 0 nets | `groute_22`, 5608893 | closed before detailed routing |
 | detailed routing violations | 0 | 0 after 22 iterations (65,814 after the first); 0 markers at SRAM edge pins | `route_12`, 5608893 | closed for the first route; the antenna rounds and the ECO stage route again |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | on the first route of `route_12`, before the antenna rounds and the ECO stage: setup -1.000 ns at ss, hold +0.084 ns at ff; IR drop 0.040% (VDD) and 0.050% (VSS), power 132.5 mW; DRC 0 markers; LVS clean; routing clean; 288 antenna nets; 1,517 slew pins; 168 clock pins over 150 ps at tt; rule a 2,065, rule b 0, rule c 7 | `signoff_route12_first` and `check_rules_route12_first`, 647e5c8 | open |
-| outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.5 x 1,754.2 um (1.60:1), not frozen | `place_10`, 45b67ae | open |
+| outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 44.7% by the floorplan's count and 45.2% at the start of placement; frozen with the RTL, and the floorplan check fails on any other die | `place_10`, 45b67ae | closed |
 
 ## Building and testing
 
@@ -112,7 +113,6 @@ placed database and the floorplan check. Other targets:
   only a shorter tree would lower that (`runs/clock_balance.rst`). The frame-store port
   registers are clocked early and listed apart for sign-off's window around the mean
   arrival (DR32).
-- RTL freeze and the final outline wait for routing and timing to close.
 - `.ci/run` took 14 to 20 minutes in this work, on 4 to 8 threads with other runs beside it.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
