@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and a second set of cases was worked through the plan later. The changes
 to the floorplan (DR16 to DR18, and the row strips that now fix DR17 and DR18) and to the
-clock tree (DR19 to DR24) had the same review. DR25 to DR32 come from runs of the flow and
+clock tree (DR19 to DR24) had the same review. DR25 to DR33 come from runs of the flow and
 had no separate review. Each row
 gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. The bench runs named here are the ``+test=`` runs of
@@ -294,3 +294,16 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        ``[[timing.offset]]`` with that reason, so that they are held to their budgets
        instead of the mean. The other port registers stay within the window.
      - the sign-off ``clocks`` check
+   * - DR33
+     - Each repair after detailed routing routed only the changed nets into the routed
+       design, and converged far more slowly than a whole route. The first antenna round
+       of ``route_12`` (1,450 diodes on 288 nets) went from 40,434 violations to 276 in
+       23 iterations, and an ECO trial (1,148 nets) from 42,054 to 12,045 in 8, against
+       65,814 to 0 in 22 for the whole design. With every wire in place, the global
+       router's incremental update after the ECO repair did not end in 15 minutes.
+     - serious
+     - The route stage routes once and counts the antennas. The ECO stage repairs the
+       antennas in a session of its own, takes the wires off every signal net, repairs
+       slew and timing on the extracted parasitics, and routes the whole design once
+       more along its guides.
+     - the ECO stage of ``make signoff``

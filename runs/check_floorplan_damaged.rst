@@ -57,3 +57,16 @@ moved one SAD array register into the gap between band 0 and band 1, away from t
    check_floorplan: 3 failures
 
 The copy as placed passes (``make check-floorplan`` on ``place_8``).
+
+Frozen outline
+--------------
+
+Since RTL freeze, the check holds the die to the frozen outline of 2,805.54 x 1,754.20 um.
+On the placed database of the build of ``route_12`` it passes. Given a wrong height with
+``--outline 2805.54 1740.40``, it fails (exit status 1):
+
+.. code-block:: text
+
+   FAIL die 2805.54 x 1754.20 um, frozen outline 2805.54 x 1740.40 um
+   outline 2805.54 x 1740.40 um: failed
+   check_floorplan: 1 failures

@@ -90,6 +90,10 @@ ci_948e48b, on the row-strip floorplan.
      - 46aa804
      - pass (7 threads, a detailed route beside it)
      - 16 min 18 s
+   * - ci_58ac8cd
+     - 58ac8cd
+     - pass (6 threads, the ECO stage beside it); the floorplan check holds the frozen outline
+     - 12 min 6 s
 
 Lines from the log of ci_5255ddf:
 

@@ -126,4 +126,10 @@ route_12_antenna_round_1,first antenna round of route_12 (1450 diodes for 288 ne
 ci_faf4388,CI on a clean checkout (pass; 4 threads beside a detailed route and an ECO run),-0.378,-0.378,0.139,,,503468,39703,45.2,faf4388,ci.rst
 ci_832da10,CI on a clean checkout (pass; 6 threads beside a detailed route),-0.378,-0.378,0.139,,,503468,39703,45.2,832da10,ci.rst
 ci_46aa804,CI on a clean checkout (pass; 7 threads beside a detailed route),-0.378,-0.378,0.139,,,503468,39703,45.2,46aa804,ci.rst
-check_floorplan_outline,floorplan check with the frozen outline on the placed database of route_12's build (pass) and with a wrong height of 1740.40 um given by --outline (fails with 1 failure),,,,,,,,,uncommitted on 46aa804,ci.rst
+check_floorplan_outline,floorplan check with the frozen outline on the placed database of route_12's build (pass) and with a wrong height of 1740.40 um given by --outline (fails with 1 failure),,,,,,,,,58ac8cd,check_floorplan_damaged.rst
+probe_drt_unchanged,detailed_route again on the unchanged first route of route_12 (0 violations in iteration 0; 40 s),,,,,0,,,,58ac8cd,eco_reroute.rst
+eco_trial_13,ECO stage with antenna repair in its session on the first route of route_12 (global_route -end_incremental had not ended after 15 minutes; stopped),,,,,,,,,uncommitted on 46aa804,eco_reroute.rst
+eco_trial_14,ECO stage with antenna repair in a session of its own (global_route -end_incremental stalled again; stopped),,,,,,,,,uncommitted on 46aa804,eco_reroute.rst
+eco_trial_15,ECO stage with the wires taken off before the repair (incremental global route 0 s; router 76254 then 59932 57925 24542; stopped at iteration 3 for the committed run),,,,,24542,,,,58ac8cd,eco_reroute.rst
+probe_grt_incremental,incremental global route on the database without wires after 3015 new buffers (8 s; every new net has guides),,,,,,,,,58ac8cd,eco_reroute.rst
+ci_58ac8cd,CI on a clean checkout (pass; 6 threads beside the ECO stage),-0.378,-0.378,0.139,,,503468,39703,45.2,58ac8cd,ci.rst
