@@ -110,8 +110,14 @@ gds: finish
 	$(call run_stage,gds,$(FINAL_DB) $(BUILD_DIR)/kit/sky130hd.lyt,klayout -zz -rd design_name=ifrane_bve -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(KIT_CELLS)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd tech_file=$(BUILD_DIR)/kit/sky130hd.lyt -rd layer_map= -rd seal_file= -rd out_file=$(FINAL_GDS) -r $(FLOW_HOME)/util/def2stream.py,$(FINAL_GDS))
 
 # parasitics and a timing model for each corner, each in a session of its own
-views: finish
-	$(foreach corner,$(VIEW_CORNERS),$(call run_stage,views_$(corner),flow/views.tcl flow/extraction.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(FINAL_DB),env VIEW_CORNER=$(corner) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/views.tcl,$(BUILD_DIR)/ifrane_bve.$(corner).lib))
+VIEW_TARGETS := $(addprefix views-,$(VIEW_CORNERS))
+
+.PHONY: $(VIEW_TARGETS)
+
+views: $(VIEW_TARGETS)
+
+$(VIEW_TARGETS): views-%: finish
+	$(call run_stage,views_$*,flow/views.tcl flow/extraction.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(FINAL_DB),env VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/views.tcl,$(BUILD_DIR)/ifrane_bve.$*.lib)
 
 # skew and insertion delay to the frame-store port registers
 CLOCK_REPORT_DB ?= $(FINAL_DB)
