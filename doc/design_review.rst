@@ -306,4 +306,6 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        antennas in a session of its own, takes the wires off every signal net, repairs
        slew and timing on the extracted parasitics, and routes the whole design once
        more along its guides.
-     - the ECO stage of ``make signoff``
+     - ``eco_13`` in ``make signoff``: the stage ran in 145 minutes, and its reroute
+       fell from 76,254 violations to 13 in 30 iterations
+       (``runs/signoff_route13.rst``)

@@ -65,3 +65,14 @@ The first ECO trial locked the unchanged cells for legalization, and one new buf
 moved 214 um. Without the locks the largest move was the same, 213.8 um, so it comes from
 where repair placed that buffer and not from the locks. Which buffer it is was not looked
 at.
+
+Result
+------
+
+In ``make signoff`` at 58ac8cd (``eco_13``, ``runs/signoff_route13.rst``) the stage took
+145 minutes. Its reroute fell from 76,254 violations to 13 in 30 iterations, more slowly
+than the first route (248 against 21 after 15 iterations). The reroute left 178 antenna
+nets, only 25 of them among the 288 that the stage had mended, and setup fell to
+-1.654 ns through a ``clkbuf_1`` that slew repair had sized on wire-load estimates. The
+whole reroute bounds the time of the flow, but it does not keep the antenna repair, and
+the repair needs parasitics for the nets that it creates.

@@ -133,3 +133,11 @@ eco_trial_14,ECO stage with antenna repair in a session of its own (global_route
 eco_trial_15,ECO stage with the wires taken off before the repair (incremental global route 0 s; router 76254 then 59932 57925 24542; stopped at iteration 3 for the committed run),,,,,24542,,,,58ac8cd,eco_reroute.rst
 probe_grt_incremental,incremental global route on the database without wires after 3015 new buffers (8 s; every new net has guides),,,,,,,,,58ac8cd,eco_reroute.rst
 ci_58ac8cd,CI on a clean checkout (pass; 6 threads beside the ECO stage),-0.378,-0.378,0.139,,,503468,39703,45.2,58ac8cd,ci.rst
+route_13,route stage of make signoff (0 router markers after 22 iterations in 79 min; 288 antenna nets; same database as the first route of route_12),,,,,0,565008,53843,,58ac8cd,signoff_route13.rst
+eco_13,ECO stage of make signoff (1450 diodes on 288 nets; 64 clock cells strengthened; 120 slew buffers and 512 resized; 37 hold buffers; whole reroute 76254 to 13 in 30 iterations; 178 antenna nets),-1.654,-4.560,0.084,,13,571810,55450,,58ac8cd,signoff_route13.rst
+views_13,timing views of eco_13's final database after the Makefile fix (ss -1.65 ns; ff +2.73 ns),-1.65,-4.56,0.06,,,,,,ad3a80a,signoff_route13.rst
+signoff_route13,sign-off command in make signoff (22 pass; routing 13 faults; DRC 2; LVS 6 shorts; clocks fails on its pending row only; 178 antenna nets; 698 slew pins; power 132.8 mW; IR 0.048%),-1.654,-4.641,0.084,,13,571810,55450,,58ac8cd,signoff_route13.rst
+check_rules_route13,rule check in make signoff on eco_13's final database (rule a 2132; rule b 0; rule c 7),,,,,,,,,58ac8cd,signoff_route13.rst
+clock_report_route13,clock report in make signoff with extracted parasitics (clk skew 1.014 ns and ring_clk 0.679 ns at ss; 0.348 and 0.219 ns at ff; port registers 2.160 to 2.421 ns),,,,,,,,,ad3a80a,signoff_route13.rst
+own_checks_route13,four-state reset check on the final netlist (pass); scan simulation on the placed database (pass; 20 chains; 9670 flops); floorplan check (pass),,,,,,,,,58ac8cd,signoff_route13.rst
+route_rulec_trial,global and detailed route with the met4 strips 0.30 um from the long SRAM edges (1839 router markers after 30 iterations; 1394 met4 faults at SRAM edges),,,,,1839,,,,uncommitted on 58ac8cd,signoff_route13.rst

@@ -12,29 +12,30 @@ as one flat level named `ifrane_bve`.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the GDS of the first detailed route of `route_12`, made by the
-committed flow, before its antenna rounds and the ECO stage (`runs/signoff_route12.rst`):
-the two rows of upright SRAMs with their halos and gaps, the logic column from north to
-south and the spine from west to east. The placement with the flops coloured by unit is
-in `runs/place.png` (`place_8`).
+The picture shows the GDS of `make signoff` at 58ac8cd, after the ECO stage's whole
+reroute (`runs/signoff_route13.rst`): the two rows of upright SRAMs with their halos and
+gaps, the logic column from north to south and the spine from west to east. The
+placement with the flops coloured by unit is in `runs/place.png` (`place_8`).
 
 ## State
 
-The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/specification.rst`). After the
-freeze, an RTL change needs a reason from a report, a review or a failing test. The RTL passes its testbench, and the committed flow builds the full-size design from
-synthesis through detailed routing. Its router reached 0 violations in 22 iterations
-(`route_12`). Met4 strips beside the long SRAM edges now make the router reach the
-SRAMs' edge pins by vias, which removed the markers that no route had cleared (DR29,
-`runs/route_sram_edges.rst`). The sign-off command on that first route, before the
-antenna rounds and the ECO stage, passes routing, DRC and LVS, with the netlist checks,
-power (132.5 mW) and IR drop (0.05%). Setup at ss (-1.000 ns in the SAD array's adder
-tree), slew, clock pin slew at tt and 288 antenna nets remain for the route stage's
-antenna rounds and the ECO stage. The ECO stage now reads the same extraction as
-sign-off, from sessions of their own (DR30), and on this database it repaired setup to
-+0.031 ns and strengthened 68 clock tree cells. The antenna rounds and the ECO stage of
-the committed flow had not finished when this was written, so `make signoff` has not run
-to its end. The clock skew (1.001 ns on clk at ss) and rule a of the manufacturability
-rules are still over their limits.
+The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/specification.rst`).
+After the freeze, an RTL change needs a reason from a report, a review or a failing test.
+The RTL passes its testbench.
+
+`make signoff` has run to its end on the full-size design at 58ac8cd
+(`runs/signoff_route13.rst`). The route stage reached 0 router violations in 79 minutes
+(`route_13`). The ECO stage then mended 288 antenna nets with 1,450 diodes, strengthened
+64 clock tree cells, repaired slew, setup and hold on the extracted wires, and routed
+the whole design again (DR33). The sign-off command passes 22 checks, among them the
+netlist checks, power (132.8 mW), IR drop (0.048%), hold at every corner and clock pin
+slew at tt. It fails on the ECO stage's result: setup -1.654 ns at ss, through weak
+buffers that its slew repair sized on wire-load estimates, 698 slew pins, 178 antenna
+nets after the reroute, and 13 router faults in one tile (6 shorts, 2 DRC markers). The
+views stage failed on a Makefile fault, since fixed, and was run after it. Of the
+project's own checks, the four-state reset check, the scan simulation and the floorplan
+check pass. The rule check (rule a 2,132, rule c 7) and the clock report (clk skew
+1.014 ns at ss) fail.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -43,24 +44,24 @@ figure. The table gives each target with the latest figure and the run that made
 | 1080p frame | 1,333,333 cycles | 959,854 cycles (32 lanes) | bench `workload` in `ci_a595360`, a595360 | closed |
 | level-0 block rate | 370 cycles at 32 lanes | 351.9 cycles | bench `workload` in `ci_5255ddf`, 5255ddf | closed |
 | bench runs | all pass, 40 s together | 8 of 8, 38.5 s of simulation | `ci_a595360`, a595360 | closed |
-| bench on the final netlist | every run from 3 random starts and all ones | all 16 items of the sign-off `gatesim` check on the final netlist of the first route of `route_12` | `signoff_route12_first`, 647e5c8 | closed |
+| bench on the final netlist | every run from 3 random starts and all ones | all 16 items of the sign-off `gatesim` check on the final netlist | `signoff_route13`, 58ac8cd | closed |
 | mutants | 26 of 30, 14 of 20 in control | 100% and 85% in control (30 of 30, 17 of 20) | `ci_a595360`, a595360 | closed |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `ci_a595360`, a595360 | closed |
 | cells at synthesis | about 37,000 | 39,703 (37,460 without buffers and ties) | `ci_a595360`, a595360 | closed, within the 1.5 times that sign-off allows |
 | placed setup, ss_100C_1v60, 5% OCV, 375 ps, ideal clocks | WNS -0.63 ns or better | -0.378 ns on one band 2 read-data input, TNS -0.378 ns, at a density of 0.50 | `place_10`, 45b67ae | closed |
 | utilization at the start of placement | 45% | 45.2% (cells over the core less the SRAMs and their halos, strips included) | `place_10`, 45b67ae | closed |
 | early sign-off on the placed database (sdc, constrained, exceptions, taps) | no failure | SIGNOFF PARTIAL, no failure | `ci_948e48b`, 948e48b | closed |
-| scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `scan_sim_65f9a77`, 65f9a77 | closed |
+| scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `own_checks_route13`, 58ac8cd | closed |
 | setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | +0.004 ns | `cts_19`, 5608893 | closed before routing |
 | hold after the clock tree, ss and ff | 0 ns or better | +0.446 ns and +0.100 ns | `cts_19`, 5608893 | closed before routing |
-| clock insertion delay to the frame-store port registers, ss | about 2.5 ns (plan) | 2.097 to 2.301 ns (estimated parasitics) | `clock_report_cts19`, 647e5c8 | closed before routing |
-| skew | 0.6 ns | 1.001 ns (clk) and 0.526 ns (ring_clk) at ss, 0.383 and 0.196 ns at ff (estimated parasitics) | `clock_report_cts19`, 647e5c8 | open |
-| port registers against the mean clock arrival (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart | 0.216 ns at ss, 0.157 ns at tt, 0.090 ns at ff | `signoff_route12_first`, 647e5c8 | closed on the first route; the ECO stage strengthens clock cells and must keep it |
+| clock insertion delay to the frame-store port registers, ss | about 2.5 ns (plan) | 2.160 to 2.421 ns (extracted parasitics) | `clock_report_route13`, ad3a80a | closed |
+| skew | 0.6 ns | 1.014 ns (clk) and 0.679 ns (ring_clk) at ss, 0.348 and 0.219 ns at ff (extracted parasitics) | `clock_report_route13`, ad3a80a | open |
+| port registers against the mean clock arrival (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart | within 0.411 ns at every corner; clock pin slew at tt 144.9 ps at worst | `signoff_route13`, 58ac8cd | closed |
 | global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_22`, 5608893 | closed |
 | setup after global routing and repair, ss and ff | 0 ns or better | +0.118 ns and +2.639 ns; hold +0.313 ns and +0.084 ns | `groute_22`, 5608893 | setup closed before detailed routing; hold at ff left to the ECO stage |
 | antenna violations after global routing | 0 | 0 nets | `groute_22`, 5608893 | closed before detailed routing |
-| detailed routing violations | 0 | 0 after 22 iterations (65,814 after the first); 0 markers at SRAM edge pins | `route_12`, 5608893 | closed for the first route; the antenna rounds and the ECO stage route again |
-| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | on the first route of `route_12`, before the antenna rounds and the ECO stage: setup -1.000 ns at ss, hold +0.084 ns at ff; IR drop 0.040% (VDD) and 0.050% (VSS), power 132.5 mW; DRC 0 markers; LVS clean; routing clean; 288 antenna nets; 1,517 slew pins; 168 clock pins over 150 ps at tt; rule a 2,065, rule b 0, rule c 7 | `signoff_route12_first` and `check_rules_route12_first`, 647e5c8 | open |
+| detailed routing violations | 0 | 0 after 22 iterations in the route stage (`route_13`); 13 in one tile after the ECO stage's whole reroute (76,254 after its first iteration) | `route_13` and `eco_13`, 58ac8cd | open |
+| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup -1.654 ns at ss (TNS -4.641 ns), hold +0.084 ns at ff; IR drop 0.048%, power 132.8 mW; DRC 2 markers; LVS 6 shorts; 178 antenna nets; 698 slew pins; rule a 2,132, rule b 0, rule c 7 | `signoff_route13` and `check_rules_route13`, 58ac8cd | open |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 44.7% by the floorplan's count and 45.2% at the start of placement; frozen with the RTL, and the floorplan check fails on any other die | `place_10`, 45b67ae | closed |
 
 ## Building and testing
@@ -83,7 +84,7 @@ placed database and the floorplan check. Other targets:
 | `make xcheck` | the four-state reset check, on the synthesized netlist |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make cases` | the test cases, regenerated by `model/gen_cases.py` |
-| `make signoff` | every stage, then the sign-off command and the project's own checks; the two detailed routes (the route stage and the ECO stage's whole reroute) take about 80 to 120 minutes each on 8 threads |
+| `make signoff` | every stage, then the sign-off command and the project's own checks; the two detailed routes (the route stage and the ECO stage's whole reroute) took 79 and about 130 minutes on 8 threads |
 
 ## Documents
 
@@ -96,23 +97,25 @@ placed database and the floorplan check. Other targets:
 
 ## Open items
 
-- The route stage's antenna rounds and the ECO stage have not run to their end on the
-  committed flow. Each antenna round, and the ECO stage's router, starts again from tens
-  of thousands of violations (40,434 in the first round of `route_12`), so each costs
-  about as long as the later half of a route, and the whole flow runs longer than one
-  session. The ECO stage was tried on the first route of `route_12` from a scratch
-  folder. Its repair met setup, and its router was stopped at 12,045 violations after 8
-  iterations (`runs/signoff_route12.rst`).
-- Rule a: the detailed router reaches the input pins of clock buffers and gates by met1
-  and met2 pieces longer than a via stack (2,065 on the first route of `route_12`).
+- The ECO stage's slew repair sizes new buffers on wire-load estimates, so a `clkbuf_1`
+  can drive a long new net after the reroute (`wire22788`, 247 fF at a 4.5 ns slew, on
+  the worst setup path). Its whole reroute also gives a new set of antenna nets (178, of
+  which 25 were among the 288 it mended) and converged more slowly than the first route,
+  to 13 faults after 30 iterations (`runs/signoff_route13.rst`).
+- Rule a: the detailed router reaches the clock pins of clock gates and the inputs of
+  clock buffers by met1 and met2 pieces longer than a via stack (2,132).
 - Rule c: the reserved met4 track at x = 1111.82 um straddles the west edges of band 1
-  and band 4, and 7 via pads on their pins reach 0.05 um onto it. Moving those SRAMs so
-  that no reserved track crosses an SRAM edge would remove them.
-- Clock tree. The skew is 1.001 ns on clk at ss (`cts_19`), over the 0.6 ns of the plan.
-  A gating pair stands at about 0.68 ns however well the registers are balanced, and
-  only a shorter tree would lower that (`runs/clock_balance.rst`). The frame-store port
-  registers are clocked early and listed apart for sign-off's window around the mean
-  arrival (DR32).
-- `.ci/run` took 14 to 20 minutes in this work, on 4 to 8 threads with other runs beside it.
+  and band 4, and 7 via pads on their pins reach 0.05 um onto it. A trial with the met4
+  strips 0.30 um from the SRAM edges left 1,394 met4 faults at the edges, so that is not
+  the fix. Moving those SRAMs so that no reserved track crosses an SRAM edge would
+  remove them.
+- Clock tree. The skew is 1.014 ns on clk and 0.679 ns on ring_clk at ss on the routed
+  database, over the 0.6 ns of the plan. A gating pair stands at about 0.68 ns however
+  well the registers are balanced, and only a shorter tree would lower that
+  (`runs/clock_balance.rst`). The frame-store port registers are clocked early and
+  listed apart for sign-off's window around the mean arrival (DR32).
+- The locked limits do not list the frozen outline yet, so the sign-off command does not
+  compare it. The floorplan check holds the die to it.
+- `.ci/run` took 12 to 20 minutes in this work, on 4 to 8 threads with other runs beside it.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
