@@ -92,9 +92,16 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, setup and hold on the extracted wires, with the global router open for the changed nets. The new and
-# changed nets have no extracted parasitics, so repair times them by wire load until they are routed.
+# Repair slew, setup and hold on the extracted wires, with the global router open for the changed nets. Every net is
+# estimated from its placement and the extraction is read over it again, so that the nets that repair creates or
+# changes are estimated from their placement while the others keep their extracted parasitics. With wire-load
+# estimates for the new nets, slew repair let a clkbuf_1 drive a new 1.2 mm net at a 4.5 ns slew (eco_13). Estimated
+# before the tree cells were strengthened and the global router opened, repair stopped on EST-0104.
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/eco/route.$corner.spef
+}
 set eco_slew_margin 10
 repair_design -slew_margin $eco_slew_margin
 set eco_setup_margin 0.05

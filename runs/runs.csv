@@ -141,3 +141,5 @@ check_rules_route13,rule check in make signoff on eco_13's final database (rule 
 clock_report_route13,clock report in make signoff with extracted parasitics (clk skew 1.014 ns and ring_clk 0.679 ns at ss; 0.348 and 0.219 ns at ff; port registers 2.160 to 2.421 ns),,,,,,,,,ad3a80a,signoff_route13.rst
 own_checks_route13,four-state reset check on the final netlist (pass); scan simulation on the placed database (pass; 20 chains; 9670 flops); floorplan check (pass),,,,,,,,,58ac8cd,signoff_route13.rst
 route_rulec_trial,global and detailed route with the met4 strips 0.30 um from the long SRAM edges (1839 router markers after 30 iterations; 1394 met4 faults at SRAM edges),,,,,1839,,,,uncommitted on 58ac8cd,signoff_route13.rst
+probe_parasitics,placement estimate then the extraction read again on eco_13's antenna database (extracted 0.2913 pF kept; inserted buffer's net estimated 0.2162 pF where it read 0 before),,,,,,,,,cf4705a,signoff_route13.rst
+eco_trial_16,ECO stage with the placement estimate under the extraction (stopped after legalization; setup +0.10 ns and hold +0.10 ns estimated; wire buffers buf_16 and clkbuf_8 in place of clkbuf_1),0.10,0.00,0.10,,,,,,uncommitted on cf4705a,signoff_route13.rst

@@ -124,12 +124,47 @@ router stood at 1,700 to 2,200 violations from iteration 11 to 30 and ended at 1
 1,394 of them met4 faults at SRAM edges. Moving the strip closer is not the fix for
 rule c.
 
+Parasitics of new nets
+----------------------
+
+A probe on the ECO stage's database (``probe_parasitics``) read the extraction, then
+``estimate_parasitics -placement``, then the extraction again. The net from
+``place12651`` to ``place12650`` read 0.2913 pF extracted, 0.2162 pF estimated and
+0.2913 pF again, and after a buffer was inserted on it, its driven part read 0.2162 pF
+from placement, where without the estimate it had read 0. A net whose pins have changed
+must not take the old extraction: read over it, it read 0 pF.
+
+The ECO stage now does this after opening the global router. A trial of it on the same
+database (``eco_trial_16``), stopped after legalization and before routing, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco_13``
+     - ``eco_trial_16``
+   * - slew repair
+     - 512 resized, 120 buffers on 404 nets
+     - 488 resized, 155 buffers on 429 nets
+   * - ``wire22788``, ``wire22856``, ``wire22864``
+     - ``clkbuf_1`` each
+     - ``buf_16``, ``clkbuf_8``, ``buf_16``
+   * - setup after repair
+     - +0.041 ns, short of the margin
+     - +0.102 ns
+   * - after legalization, before routing
+     - not reported
+     - setup +0.10 ns, hold +0.10 ns, 60 lines of slew and capacitance misses up to
+       1.03 ns
+
+The first placing of the estimate, before the tree cells were strengthened and the
+global router opened, stopped repair on EST-0104 (inconsistent parasitics state). The
+committed ECO stage with this change has not yet run through its reroute and sign-off.
+
 Next
 ----
 
-- Size the ECO stage's slew repair on parasitics of the new nets, or leave long-wire
-  buffering to the global route stage with a slew margin, so that no weak buffer drives a
-  long new net.
+- Run ``make signoff`` with the ECO stage's new parasitics, which reruns the ECO stage.
 - Repair antennas on the final wires: either keep the first route's wires for unchanged
   nets, or follow the whole reroute with one antenna round.
 - Rule a, rule c and the clock skew at ss are unchanged.
