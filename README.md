@@ -97,11 +97,14 @@ placed database and the floorplan check. Other targets:
 
 ## Open items
 
-- The ECO stage's slew repair sizes new buffers on wire-load estimates, so a `clkbuf_1`
-  can drive a long new net after the reroute (`wire22788`, 247 fF at a 4.5 ns slew, on
-  the worst setup path). Its whole reroute also gives a new set of antenna nets (178, of
-  which 25 were among the 288 it mended) and converged more slowly than the first route,
-  to 13 faults after 30 iterations (`runs/signoff_route13.rst`).
+- In `make signoff` at 58ac8cd the ECO stage's slew repair sized new buffers on
+  wire-load estimates, so a `clkbuf_1` drove a long new net after the reroute
+  (`wire22788`, 247 fF at a 4.5 ns slew, on the worst setup path). The stage now
+  estimates new nets from their placement under the extraction (3be0835). A trial of it,
+  stopped before routing, reached +0.10 ns of setup and hold, but the stage has not yet
+  run through its reroute and sign-off. Its whole reroute also gives a new set of antenna
+  nets (178, of which 25 were among the 288 it mended) and converged more slowly than the
+  first route, to 13 faults after 30 iterations (`runs/signoff_route13.rst`).
 - Rule a: the detailed router reaches the clock pins of clock gates and the inputs of
   clock buffers by met1 and met2 pieces longer than a via stack (2,132).
 - Rule c: the reserved met4 track at x = 1111.82 um straddles the west edges of band 1
