@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and a second set of cases was worked through the plan later. The changes
 to the floorplan (DR16 to DR18, and the row strips that now fix DR17 and DR18) and to the
-clock tree (DR19 to DR24) had the same review. DR25 to DR33 come from runs of the flow and
+clock tree (DR19 to DR24) had the same review. DR25 to DR34 come from runs of the flow and
 had no separate review. Each row
 gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. The bench runs named here are the ``+test=`` runs of
@@ -309,3 +309,14 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
      - ``eco_13`` in ``make signoff``: the stage ran in 145 minutes, and its reroute
        fell from 76,254 violations to 13 in 30 iterations
        (``runs/signoff_route13.rst``)
+   * - DR34
+     - The ECO stage's repair timed the nets that it created by wire-load estimates,
+       because only the routed nets had extracted parasitics. Slew repair put
+       ``clkbuf_1`` buffers on new nets of over 1 mm, and after the reroute one drove
+       247 fF at a 4.5 ns slew on the worst setup path (-1.654 ns at ss, ``eco_13``).
+     - serious
+     - After the global router opens, every net is estimated from its placement and the
+       extraction is read over the estimate again, so that new and changed nets are
+       estimated from placement and the others keep their extracted values.
+     - ``eco_trial_16``, stopped before routing: the same buffers became ``buf_16`` and
+       ``clkbuf_8`` and setup reached +0.10 ns; the next ``make signoff``
