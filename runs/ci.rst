@@ -94,6 +94,14 @@ ci_948e48b, on the row-strip floorplan.
      - 58ac8cd
      - pass (6 threads, the ECO stage beside it); the floorplan check holds the frozen outline
      - 12 min 6 s
+   * - ci_cf4705a
+     - cf4705a
+     - pass (8 threads)
+     - 13 min 14 s
+   * - ci_1fcd746
+     - 1fcd746
+     - pass (6 threads, another CI run beside it)
+     - 13 min 10 s
 
 Lines from the log of ci_5255ddf:
 

@@ -143,3 +143,5 @@ own_checks_route13,four-state reset check on the final netlist (pass); scan simu
 route_rulec_trial,global and detailed route with the met4 strips 0.30 um from the long SRAM edges (1839 router markers after 30 iterations; 1394 met4 faults at SRAM edges),,,,,1839,,,,uncommitted on 58ac8cd,signoff_route13.rst
 probe_parasitics,placement estimate then the extraction read again on eco_13's antenna database (extracted 0.2913 pF kept; inserted buffer's net estimated 0.2162 pF where it read 0 before),,,,,,,,,cf4705a,signoff_route13.rst
 eco_trial_16,ECO stage with the placement estimate under the extraction (stopped after legalization; setup +0.10 ns and hold +0.10 ns estimated; wire buffers buf_16 and clkbuf_8 in place of clkbuf_1),0.10,0.00,0.10,,,,,,uncommitted on cf4705a,signoff_route13.rst
+ci_cf4705a,CI on a clean checkout (pass; 8 threads),-0.378,-0.378,0.139,,,503468,39703,45.2,cf4705a,ci.rst
+ci_1fcd746,CI on a clean checkout (pass; 6 threads beside another CI run),-0.378,-0.378,0.139,,,503468,39703,45.2,1fcd746,ci.rst
