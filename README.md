@@ -58,11 +58,11 @@ figure. The table gives each target with the latest figure and the run that made
 | skew | 0.6 ns | 1.014 ns (clk) and 0.679 ns (ring_clk) at ss, 0.348 and 0.219 ns at ff (extracted parasitics) | `clock_report_route13`, ad3a80a | open |
 | port registers against the mean clock arrival (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart | within 0.411 ns at every corner; clock pin slew at tt 144.9 ps at worst | `signoff_route13`, 58ac8cd | closed |
 | global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_22`, 5608893 | closed |
-| setup after global routing and repair, ss and ff | 0 ns or better | +0.118 ns and +2.639 ns; hold +0.313 ns and +0.084 ns | `groute_22`, 5608893 | setup closed before detailed routing; hold at ff left to the ECO stage |
+| setup after global routing and repair, ss and ff | 0 ns or better | +0.118 ns and +2.639 ns; hold +0.313 ns and +0.084 ns | `groute_22`, 5608893 | closed before detailed routing |
 | antenna violations after global routing | 0 | 0 nets | `groute_22`, 5608893 | closed before detailed routing |
 | detailed routing violations | 0 | 0 after 22 iterations in the route stage (`route_13`); 13 in one tile after the ECO stage's whole reroute (76,254 after its first iteration) | `route_13` and `eco_13`, 58ac8cd | open |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup -1.654 ns at ss (TNS -4.641 ns), hold +0.084 ns at ff; IR drop 0.048%, power 132.8 mW; DRC 2 markers; LVS 6 shorts; 178 antenna nets; 698 slew pins; rule a 2,132, rule b 0, rule c 7 | `signoff_route13` and `check_rules_route13`, 58ac8cd | open |
-| outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 44.7% by the floorplan's count and 45.2% at the start of placement; frozen with the RTL, and the floorplan check fails on any other die | `place_10`, 45b67ae | closed |
+| outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 44.7% by the floorplan's count and 45.2% at the start of placement; frozen with the RTL, and the floorplan check fails on any other die | `place_10`, 45b67ae; `check_floorplan_outline`, 58ac8cd | closed in the project; the locked limits do not list it yet (`signoff/pending`) |
 
 ## Building and testing
 
