@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan, and a second set of cases was worked through the plan later. The changes
 to the floorplan (DR16 to DR18, and the row strips that now fix DR17 and DR18) and to the
-clock tree (DR19 to DR24) had the same review, and so had the floorplan change of DR35.
-DR25 to DR34 come from runs of the flow and had no separate review. Each row
+clock tree (DR19 to DR24) had the same review, and so had the floorplan change of DR35 and
+the clock change of DR39. DR25 to DR34 and DR36 to DR38 come from runs of the flow and had
+no separate review. Each row
 gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. The bench runs named here are the ``+test=`` runs of
 ``tb/ifrane_bve_tb.sv``.
@@ -337,3 +338,53 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        stale. Each of these is fixed.
      - rule c of ``scripts/check_rules.py`` and the global route overflow in the next
        ``make signoff``
+   * - DR36
+     - The ECO stage took the wires off every signal net and routed the whole design
+       again (DR33). In ``eco_13`` this took 145 minutes, left 13 router faults in one
+       tile and 178 new antenna nets, because the diodes were placed for wires that the
+       reroute then replaced.
+     - serious
+     - The ECO stage repairs in rounds on the routed database. Each round extracts both
+       corners, places diodes and new or resized cells on free sites with every
+       standing cell locked, takes the wires off the nets whose cells or pins changed,
+       and routes only those nets. Probes on ``route_13`` showed that the moved
+       neighbours, not the standing wires, had made the incremental global route slow.
+     - ``eco_15`` in ``make signoff`` (``runs/eco_rounds.rst``)
+   * - DR37
+     - The estimates did not predict the routed wires. Setup went from +0.118 ns after
+       global routing (``groute_22``) to -0.998 ns on the extraction of the same cells
+       (``route_13``), mostly through the capacitance per micron and the vias that no
+       estimate carries.
+     - serious
+     - Every estimate uses per-layer resistance and capacitance fitted to the kit's
+       extraction at each corner, and global routing repairs setup to a margin of
+       0.3 ns, about the estimate's spread of optimism above its mean
+       (``runs/rc_calibration.rst``).
+     - the setup figures of ``groute_23`` and of the sign-off run of ``make signoff``
+       that follows it
+   * - DR38
+     - The SRAM inputs were driven across the die. ``din0[16]`` of the current-row SRAM
+       reached a 7.7 ns slew through about 1.5 mm of wire behind a ``clkbuf_1``
+       (``signoff_route13``), because the SRAM input registers sit in the logic column
+       1.1 to 1.4 mm from some of the pins.
+     - serious
+     - Placement puts a ``buf_4`` on the row strip or halo edge beside every SRAM input
+       whose driver lies more than 100 um away (429 in ``place_14``), so that the long
+       wire ends at a sized buffer beside the pin.
+     - the slew and capacitance checks of the sign-off run of ``make signoff``
+   * - DR39
+     - The skew figure counted the clock pins of clock gates as sinks and used derated
+       latencies. A pair across a gate stage stood near 0.68 ns however well the
+       registers were balanced, and level-1 nets that drove gates, registers and
+       buffers at once put met1 and met2 pieces of trunk nets at gate clock pins
+       (rule a).
+     - serious
+     - Each level-1 net drives one kind of load, and the frame-store port registers get
+       a level 2 of their own beside the pin. The specification defines skew over the
+       clock pins of registers without derates, with the early port registers and the
+       SRAM clock pins held to their own targets. The clock report fails on a register
+       clock pin that no clock reaches or whose latency it cannot read. This change had
+       a separate review from the requirements, the specification and the change. It
+       found the report's silent skips, which are fixed, and stale text in the
+       specification.
+     - ``make clock-report`` and rule a of ``scripts/check_rules.py`` in ``make signoff``

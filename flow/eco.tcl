@@ -59,6 +59,18 @@ proc strengthen_clock_cells {} {
   return [llength $strengthened]
 }
 
+# Name the pins of each signal net
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+    lappend names {*}[lmap term [$net getBTerms] {$term getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 # Repair in rounds on the routed database. Each round extracts the wires, mends antennas, slew, capacitance, setup
 # and hold, places the new and resized cells on free sites with every other cell locked, and routes only the nets of
 # the changed cells again. Moving neighbours and routing the whole design again took 145 minutes and left 13 faults
@@ -91,11 +103,12 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     break
   }
 
-  # Note each cell's master and place, to find the changed nets after the repair.
+  # Note each cell's master and place, and each net's pins, to find the changed nets after the repair.
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  set pins_before [net_pins $block]
 
   # Mend the antennas with diodes, the port nets opened for it.
   set diodes_before [llength [lsearch -all -glob [dict keys $before] ANTENNA_*]]
@@ -173,6 +186,14 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set changed [$net getName] $net
       }
+    }
+  }
+
+  # Take the wires off the nets whose pins changed too. Removing a buffer joins its two nets, and the wire that the
+  # joined net keeps does not reach the pins that it gained.
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed $name [$block findNet $name]
     }
   }
   dict for {name net} $changed {

@@ -251,7 +251,9 @@ def main():
     trunks = []
     for name in sorted(network):
         net = block.findNet(name)
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        # An antenna diode is no stage of the tree, so a final-stage net keeps its exemption with one on it.
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                 and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
         if any(not is_sink(iterm) for iterm in loads):
             trunks.append(net)
     violations = 0
@@ -286,7 +288,7 @@ def main():
         ],
         "summary": f"The check found {len(network)} clock nets, traced from the clock pins of flops, clock gates "
                    f"and SRAMs back to the ports. Of these, {len(trunks)} also drive a pin other than such a clock "
-                   f"pin, and so lie above the last stage. A piece of one of them on another layer that is longer "
+                   f"pin or an antenna diode, and so lie above the last stage. A piece of one of them on another layer that is longer "
                    f"than that layer's via stack pad is a violation.",
     }
 
