@@ -124,8 +124,9 @@ Clocks
 at the block's pin, so the block's clock tree is spent out of them. The budgets are
 listed in :doc:`interface`.
 
-The frame-store port registers take their clock one cell earlier than the rest, to leave
-time for the 8.1 ns output budget. The figures below come from the clock report and the
+The frame-store port registers skip the leaf level and the top level of the tree, so they
+take their clock two cells earlier than the other registers, to leave time for the 8.1 ns
+output budget. The figures below come from the clock report and the
 sign-off ``clocks`` check of ``signoff_route13``, on the final database with the views'
 extracted parasitics.
 

@@ -315,28 +315,45 @@ or SRAM clock pin, only the inputs of tree cells, and each kind can be delayed a
 from the others. Two levels of clock buffers follow. The top level groups the level-2
 buffers into branches at most 700 um across, and each branch starts with a clkbuf_16
 where the column crosses the spine, fed by one trunk from the root buffer at the pin.
-The frame-store port registers and the SRAM clock pins skip the leaf level and take
-their clock one cell early, because the 8.1 ns output budget leaves about 4 ns for the
-clock, the register and the pin, and the SRAM read data leaves on the falling edge. The
-port registers also get a level 2 of their own on the trunk beside the pin, so that
-their branch does not run down to the crossing and back. Sign-off holds port registers
-within 0.5 ns of the mean arrival, so its configuration lists the 167 early frame-store
-registers apart, as registers clocked early for pin timing. ``ring_clk`` gets a tree of
-the same kind from the west edge, and its branches, which reach about 2 mm east, get one
-repeater each.
 
-The levels alone leave the branches up to 0.8 ns apart at ss, so the flow then balances
-each tree by delay at ss. Delay cells go ahead of the level buffers whose branches arrive
-early, and weaker buffers on level 1 and the final stage take up what is left, while
-their output slew at ss stays within 0.20 ns. The frame-store port registers aim at
-2.1 ns at ss, and the SRAMs one final stage ahead of the latest register. Clock pin slew
-at tt must stay within 150 ps, and it runs 1.47 to 1.78 times faster than at ss, so a
-tree cell that drives a register, gate or macro clock pin slower than 0.21 ns at ss is
-moved to a stronger master, or copied with half its loads when it is on the strongest
-one. This is done before the delays are set and again after them, because a cell
-strengthened or copied after the delays moves the arrivals that they were set for. The
-clock cells are then fixed in place. The ECO stage applies the same limit again on the
-extracted wires.
+A frame-store port register is a register that drives an output of the frame-store port,
+or whose data input an input of the port reaches through logic alone. There are 167.
+They are the ``fs_req_valid``, ``fs_req_addr``, ``fs_req_tag`` and ``fs_rsp_ready``
+registers of ``bve_fs_port`` and its ``arrival_valid``, ``arrival_tag`` and
+``arrival_data`` registers, which take the response pins. The tree and
+``make clock-report`` find them from the ports, and the sign-off configuration names
+them. They and the SRAM clock pins skip the leaf level, because the 8.1 ns output budget
+leaves about 4 ns for the clock, the register and the pin, and the SRAM read data leaves
+on the falling edge. An SRAM clock pin is therefore one cell nearer the pin than a
+register. The port registers also get a level 2 of their own, fed straight from the root
+buffer, so that their branch does not run down to the crossing and back. They are two
+cells nearer the pin than a register. Sign-off holds the registers on port paths within
+0.5 ns of their clock's mean arrival, so its configuration lists the frame-store port
+registers apart, as registers clocked early for pin timing.
+
+``ring_clk`` gets a tree of the same kind from the west edge. Its top point lies beside
+its pin, far from most of its registers, so the flow repeats long nets of the upper
+levels. Where the longest net that a level-2 or level-3 buffer of a tree drives passes
+1,800 um, every net of that level gets as many repeaters as the longest one needs, one
+clkbuf_16 for each 1,800 um started after the first. They are spaced evenly on the line
+from the driver to the centre of the net's loads, and the branches stay the same number
+of cells deep. The rule applies to ``clk`` as well.
+
+Equal levels do not give equal delays, because the branches differ in wire and load, so
+the flow then balances each tree by delay at ss. Every register aims at the arrival of
+the latest register of its clock, and the SRAMs one final stage ahead of it. The
+frame-store port registers aim at 2.1 ns at ss, or with the SRAMs when that is earlier.
+Delay cells go ahead of the level buffers whose branches arrive early, a level at a time
+from the top, and an SRAM that is still early then gets delay cells of its own at its
+clock pin. Weaker masters on the level-1 buffers, the delay cells just above them and
+the leaf buffers take up what is left, while their output slew at ss stays within
+0.20 ns. Clock pin slew at tt must stay within 150 ps, and it runs 1.47 to 1.78 times
+faster than at ss, so a tree cell that drives a register, gate or macro clock pin slower
+than 0.21 ns at ss is moved to a stronger master, or copied with half its loads when it
+is on the strongest one. This is done before the delays are set and again after them,
+because a cell strengthened or copied after the delays moves the arrivals that they were
+set for. The clock cells are then fixed in place. The ECO stage applies the same limit
+again on the extracted wires.
 
 Skew is the spread of clock latency over the registers of one clock at one corner, and
 it must stay within 0.6 ns at ss_100C_1v60 and at ff_n40C_1v95. The latency of a
@@ -350,12 +367,23 @@ The derates are left out because the setup and hold checks apply them in full. O
 pair that parts at the root of a 2.9 ns tree they alone would add about 0.28 ns,
 however well the tree is balanced.
 
-The frame-store port registers and the SRAM clock pins are clocked early on purpose, to
-the targets above, and are held to those instead of the skew. The port registers must
-also arrive within 2.5 ns at ss. ``make clock-report`` prints each group on a line of
-its own with its range, mean and spread, and the setup and hold checks judge their
-paths. The report reads the extracted parasitics of the routed database, or estimates
-them from the placement when it is given none.
+The frame-store port registers and the SRAM clock pins are clocked early on purpose, so
+they are left out of the skew and held to limits of their own, measured like the skew
+without derates. At ss the latest frame-store port register must arrive within 2.5 ns.
+At each corner no SRAM clock pin may arrive later than the latest register of its clock.
+Neither group has a limit on its spread, the 2.1 ns aim of the port registers is not
+checked, and the port registers have no limit at ff. The setup and hold checks judge
+their paths.
+
+``make clock-report`` prints each group on a line of its own with its range, mean and
+spread. It fails when the skew of either clock passes 0.6 ns at either corner, when one
+of the two limits above is missed, or when it reads the latency of fewer than all the
+frame-store port registers on ``clk``. It also fails on a register clock pin that
+belongs to no clock or whose latency it cannot read, unless a tie cell drives the pin,
+as it does an SRAM's unused second clock. It stops with an error when it finds no
+frame-store port register, or no register that a clock reaches. The report reads the
+extracted parasitics of the routed database, or estimates them from the placement when
+it is given none.
 
 Scan
 ~~~~
