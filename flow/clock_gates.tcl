@@ -245,9 +245,10 @@ proc build_clock_tree {port leaf levels early top} {
   return $count
 }
 
-# Repeat the long tree nets of each level with repeaters spaced along the line from the driver to the centre of its
-# loads, so that no long trunk slows the clock's slew. Every net of a level gets as many repeaters as its longest
-# net needs, one for each started length beyond the first, so that the branches stay the same number of cells deep.
+# Repeat the long tree nets of levels 2 and above with repeaters spaced along the line from the driver to the centre
+# of its loads, so that no long net slows the clock's slew. Level-1 nets, whose names carry their kind of load, and the
+# early level 2 are left out. Every net of a level gets as many repeaters as its longest net needs, one for each
+# started length beyond the first, so that the branches stay the same number of cells deep.
 # Return the number of repeaters.
 proc repeat_clock_nets {ports length master_name} {
   set block [ord::get_db_block]
@@ -510,11 +511,11 @@ proc strengthen_clock_cells {port families slew_limit} {
   return $moved
 }
 
-# Delay the early branches of a port's tree so that every register and macro clock arrives with the latest one at
-# the slow corner, and the early pins with the early target. Delay cells go ahead of level buffers, a level at a
-# time from the top, each sized by the margin measured after the level above, so that a branch gets its delay in
-# one place. Weaker masters on level 1 and on the final stage then take up what is left. Return the number of
-# delay cells.
+# Delay the early branches of a port's tree so that every register clock arrives with the latest one at the slow
+# corner, each macro one final stage earlier, and the early registers at the early target or with the macros when
+# that is earlier. Delay cells go ahead of level buffers, a level at a time from the top, each sized by the margin
+# measured after the level above, so that a branch gets its delay in one place. Weaker masters on the delay cells
+# next to level 1, on level 1 and on the leaf buffers then take up what is left. Return the number of delay cells.
 proc balance_clock_tree {port early early_limit cells families step tolerance slew_limit} {
   set tree [clock_tree $port]
   set parents [clock_tree_parents $tree]
@@ -566,7 +567,8 @@ proc balance_clock_tree {port early early_limit cells families step tolerance sl
     estimate_parasitics -placement
   }
 
-  # Give each macro that is still early delay cells of its own, since it shares its level 1 buffer with leaves.
+  # Give each macro that is still early delay cells of its own, since its level-1 buffer was delayed only as far as
+  # the latest macro below it allowed.
   foreach inst [dict get $tree order] {
     foreach sink [expr {[dict exists $tree sinks $inst] ? [dict get $tree sinks $inst] : {}}] {
       lassign $sink load pin_name

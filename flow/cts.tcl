@@ -38,8 +38,8 @@ if {[unclocked_pins] ne $unclocked} {
   error "clock gate copies left [expr {[llength [unclocked_pins]] - [llength $unclocked]}] clock pins without a clock"
 }
 
-# Find the frame-store port registers. They take their clock one cell early, within the sign-off window around the
-# mean arrival, because the 8.1 ns output budget leaves about 4 ns for the clock, the register and the pin.
+# Find the frame-store port registers, those that drive an fs_* output and those that an fs_* input reaches. They take
+# their clock early, because the 8.1 ns output budget leaves about 4 ns for the clock, the register and the pin.
 set early {}
 set early_ports [get_ports $clock_early_ports]
 foreach pin [concat \
@@ -85,8 +85,8 @@ foreach port $clock_ports {
   puts "$port: [build_clock_tree $port $clock_leaf_level $clock_levels $early $top] clock buffers"
 }
 
-# Repeat the long trunks, with as many repeaters on every net of a level. ring_clk's pin lies on the west edge and
-# most of its registers east of the column, about 2 mm away, and that trunk broke the 0.75 ns slew limit at ss.
+# Repeat the long nets of the upper levels, with as many repeaters on every net of a level. ring_clk's top point lies
+# at its pin on the west edge, and in cts_10 its top nets ran 2,189 um east and broke the 0.75 ns slew limit at ss.
 puts "clock repeaters: [repeat_clock_nets $clock_ports $clock_repeat_length $clock_root_buffer]"
 
 # Buffer each clock at its pin once the tree stands, so that the port drives one short stub and the root buffer
@@ -115,8 +115,7 @@ estimate_parasitics -placement
 
 # Delay the early branches of each tree to the latest register at ss, and legalize the delay cells. Strengthen the
 # cells that drive slow clock pins before the delays as well, because a cell strengthened or copied after them moves
-# the arrivals that they were set for. Without that pass, tree_e8 read 0.461 ns of skew on clk at ss, against 0.362 ns
-# in cts_ct3.
+# the arrivals that they were set for.
 foreach port $clock_ports {
   puts "$port: [strengthen_clock_cells $port $clock_weak_families $clock_pin_slew] cells on stronger masters"
   puts "$port: [balance_clock_tree $port $early $clock_early_target $clock_delay_cells $clock_weak_families $clock_balance_step $clock_balance_tolerance $clock_balance_slew] delay cells"
