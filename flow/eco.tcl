@@ -78,7 +78,7 @@ proc net_pins {block} {
 set eco_rounds 2
 set eco_slew_margin 10
 set eco_setup_margin 0.05
-set eco_route_iterations 12
+set eco_route_iterations 20
 set round_figures [open $reports/eco_rounds.txt w]
 puts $round_figures [format "%-6s %9s %9s %6s %6s %8s %8s %7s %7s %8s %7s" round setup_ns hold_ns slew cap antennas diodes cells changed markers minutes]
 set db $build/6_route.odb
@@ -98,7 +98,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   report_tns >> $reports/eco_round_$round.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/eco_round_$round.txt
   puts "eco: round $round starts with setup $setup ns, hold $hold ns, $slew slew and $cap capacitance pins, $antennas antenna nets"
-  if {$round > $eco_rounds || ($setup >= 0 && $hold >= 0 && !$slew && !$cap && !$antennas)} {
+  if {$round > $eco_rounds || ($setup >= 0 && $hold >= 0 && !$slew && !$cap && !$antennas && !$markers)} {
     puts $round_figures [format "%-6s %9.3f %9.3f %6d %6d %8d" $round $setup $hold $slew $cap $antennas]
     break
   }
