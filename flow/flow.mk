@@ -85,17 +85,21 @@ cts: place
 	@cat $(BUILD_DIR)/reports/cts_metrics.txt
 
 GROUTE_DB := $(BUILD_DIR)/6_1_groute.odb
+TRUNKS_DB := $(BUILD_DIR)/6_1_trunks.odb
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: groute views gds
+.PHONY: groute route-trunks views gds
 
 groute: cts
 	$(call run_stage,groute,flow/global_route.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/clock_routing.tcl $(CTS_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/global_route.tcl,$(GROUTE_DB))
 	@cat $(BUILD_DIR)/reports/groute_metrics.txt
 
-route: groute
-	$(call run_stage,route,flow/route.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(GROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
+route-trunks: groute
+	$(call run_stage,route_trunks,flow/route_trunks.tcl $(LAYOUT_SETTINGS) $(GROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route_trunks.tcl,$(TRUNKS_DB))
+
+route: route-trunks
+	$(call run_stage,route,flow/route.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(TRUNKS_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
 	@cat $(BUILD_DIR)/reports/route_metrics.txt
 
 eco: route

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
 set_thread_count $threads
 read_corners
-read_db $build/6_1_groute.odb
+read_db $build/6_1_trunks.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
@@ -12,8 +12,9 @@ source $platform_dir/setRC.tcl
 source $root/flow/layer_rc.tcl
 set_layer_parasitics $corners
 
-# Route signals on met1 to met4 along the global guides, which hold clock nets to met3 and met4. The reserved met4
-# tracks are obstructions in the database, so the router leaves them empty.
+# Route signals on met1 to met4 along the global guides. The clock trunks stand routed on met3 and met4 from the
+# stage before, and the router keeps their wires but where it must mend a marker. The reserved met4 tracks are
+# obstructions in the database, so the router leaves them empty.
 set_routing_layers -signal $signal_layers
 detailed_route -droute_end_iter $route_iterations -or_seed $route_seed \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1

@@ -153,3 +153,4 @@ eco_14,first ECO round (952 diodes; stopped on ODB-0372 reconnecting a diode on 
 incprobe,antenna ECO probe on route_13 with standing cells locked (1450 diodes; 9608 violations after iteration 0; 480 after 6; stopped),,,,,480,,,,58ac8cd database,eco_rounds.rst
 eco17,ECO round probe on route_13 (2296 cells on 2557 nets; 85263 violations after iteration 0; stopped),,,,,85263,,,,58ac8cd database,eco_rounds.rst
 ci_a152f61,CI on a clean checkout (6 threads; 14 min 23 s),,,,,,,,,a152f61,ci.rst
+trunks_trial,clock trunks alone on met3 and met4 on a copy of groute_24 (route-trunks stage; 281 trunks; 30 iterations; 11 min on 3 threads),,,,,8,,,,uncommitted flow on 7bf0495,rule_a_trunks.rst
