@@ -349,7 +349,9 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        standing cell locked, takes the wires off the nets whose cells or pins changed,
        and routes only those nets. Probes on ``route_13`` showed that the moved
        neighbours, not the standing wires, had made the incremental global route slow.
-     - ``eco_15`` in ``make signoff`` (``runs/eco_rounds.rst``)
+     - ``eco_15``: its first round changed 1,514 cells on 1,905 nets, and the router
+       read 75,442 violations after its first iteration, so a round of that size still
+       costs a second route; open (``runs/signoff_route15.rst``)
    * - DR37
      - The estimates did not predict the routed wires. Setup went from +0.118 ns after
        global routing (``groute_22``) to -0.998 ns on the extraction of the same cells
@@ -360,8 +362,8 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        extraction at each corner, and global routing repairs setup to a margin of
        0.3 ns, about the estimate's spread of optimism above its mean
        (``runs/rc_calibration.rst``).
-     - the setup figures of ``groute_23`` and of the sign-off run of ``make signoff``
-       that follows it
+     - ``route_15``: setup -0.003 ns at ss on the extraction and -0.006 ns at sign-off
+       (``signoff_route15``), against -0.998 ns on ``route_13``
    * - DR38
      - The SRAM inputs were driven across the die. ``din0[16]`` of the current-row SRAM
        reached a 7.7 ns slew through about 1.5 mm of wire behind a ``clkbuf_1``
@@ -371,7 +373,9 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
      - Placement puts a ``buf_4`` on the row strip or halo edge beside every SRAM input
        whose driver lies more than 100 um away (429 in ``place_14``), so that the long
        wire ends at a sized buffer beside the pin.
-     - the slew and capacitance checks of the sign-off run of ``make signoff``
+     - ``signoff_route15``: the worst slew at ss is 1.514 ns, at a buffer beside an SRAM
+       (``sram_input_14922361/A``), against 7.7 ns at ``din0[16]`` before; 580 pins
+       remain over the limit, so the check stays open
    * - DR39
      - The skew figure counted the clock pins of clock gates as sinks and used derated
        latencies. A pair across a gate stage stood near 0.68 ns however well the
@@ -387,4 +391,6 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        a separate review from the requirements, the specification and the change. It
        found the report's silent skips, which are fixed, and stale text in the
        specification.
-     - ``make clock-report`` and rule a of ``scripts/check_rules.py`` in ``make signoff``
+     - ``clock_report_route15``: 0.516 ns on clk and 0.564 ns on ring_clk at ss on the
+       routed wires; rule a of ``scripts/check_rules.py`` on ``route_15``: 1,195, down
+       from 2,132, with no piece at a gate or register clock pin

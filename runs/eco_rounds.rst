@@ -54,3 +54,12 @@ nets). Its first ECO round placed 952 diodes and then stopped on ODB-0372, becau
 reconnecting a diode on a port net that is kept from repair is refused. The reconnection
 now opens such a net for the step. The ECO stage, sign-off and the project's checks of
 this flow have not yet run to their end.
+
+Second run (eco_15)
+-------------------
+
+On ``route_15`` (7bf0495) the first round changed 1,514 cells (952 diodes, 35 strengthened
+clock cells, 436 resized cells, 66 slew and 24 hold buffers) on 1,905 nets, and the
+router read 75,442 violations after iteration 0, 52,005 after 1 and 46,902 after 2, as
+many as the whole route (``runs/signoff_route15.rst``). The stage was stopped during
+iteration 3.

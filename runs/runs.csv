@@ -154,3 +154,11 @@ incprobe,antenna ECO probe on route_13 with standing cells locked (1450 diodes; 
 eco17,ECO round probe on route_13 (2296 cells on 2557 nets; 85263 violations after iteration 0; stopped),,,,,85263,,,,58ac8cd database,eco_rounds.rst
 ci_a152f61,CI on a clean checkout (6 threads; 14 min 23 s),,,,,,,,,a152f61,ci.rst
 trunks_trial,clock trunks alone on met3 and met4 on a copy of groute_24 (route-trunks stage; 281 trunks; 30 iterations; 11 min on 3 threads),,,,,8,,,,uncommitted flow on 7bf0495,rule_a_trunks.rst
+place_15,placement (12 threads; 702 s; same figures as place_14),0.117,0.000,0.140,,,516031,,45.3,7bf0495,signoff_route15.rst
+cts_21,tree stage (12 threads; 566 s; same figures as cts_20),0.138,0.000,0.099,,,564324,51268,,7bf0495,signoff_route15.rst
+groute_24,global route (12 threads; 402 s; 111 slew pins after the last antenna round),0.135,0.000,0.097,0,,580254,55207,,7bf0495,signoff_route15.rst
+route_15,route stage (12 threads; 143 min; 22 iterations; 246 antenna nets; extracted setup -0.003 ns and hold +0.083 ns; 573 slew pins),-0.003,,0.083,,0,580254,55207,,7bf0495,signoff_route15.rst
+check_rules_route15,rule check on route_15 (rule a 1195; rule b 0; rule c 0),,,,,,,,,472242e,signoff_route15.rst
+clock_report_route15,clock report on route_15 with its extraction (clk 0.516 ns and ring_clk 0.564 ns at ss; 0.191 and 0.193 ns at ff; pass),,,,,,,,,472242e,signoff_route15.rst
+signoff_route15,sign-off command on route_15 filled as it stands (3 threads; DRC LVS routing pass; 246 antenna nets; 580 slew pins; clock pin slew at tt on 70 pins),-0.006,-0.006,,,0,,,,7bf0495,signoff_route15.rst
+eco_15,first ECO round on route_15 (1514 cells on 1905 nets; 75442 violations after iteration 0; 46902 after 2; stopped),,,,,46902,,,,472242e,signoff_route15.rst

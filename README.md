@@ -12,17 +12,11 @@ as one flat level named `ifrane_bve`.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the GDS of `make signoff` at 58ac8cd, after the ECO stage's whole
-reroute (`runs/signoff_route13.rst`): the two rows of upright SRAMs with their halos and
-gaps, the logic column from north to south and the spine from west to east. The
-placement with the flops coloured by unit is in `runs/place.png` (`place_8`).
-
-**State at 2e770e0.** The figures below come from `make signoff` at 58ac8cd. The flow
-has since changed: the SRAMs clear the reserved tracks, estimates use the extraction's
-layer values, far SRAM inputs are buffered, the tree gives each level-1 net one kind of
-load, and the ECO stage repairs in rounds on the routed database. A run of this flow
-(`route_14`, 2e770e0) routed to 0 markers with 246 antenna nets, and its ECO stage has not
-yet run to its end, so the block is not signed off (`runs/eco_rounds.rst`).
+The picture shows the route stage's database of `route_15` (7bf0495), filled, before
+any ECO round (`runs/signoff_route15.rst`): the two rows of SRAMs, the logic column from
+north to south and the spine from west to east, the cells coloured by unit, the clock
+trunks, and the reserved met4 tracks. The placement with the flops coloured by unit is
+in `runs/place.png` (`place_8`).
 
 ## State
 
@@ -30,19 +24,21 @@ The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/speci
 After the freeze, an RTL change needs a reason from a report, a review or a failing test.
 The RTL passes its testbench.
 
-`make signoff` has run to its end on the full-size design at 58ac8cd
-(`runs/signoff_route13.rst`). The route stage reached 0 router violations in 79 minutes
-(`route_13`). The ECO stage then mended 288 antenna nets with 1,450 diodes, strengthened
-64 clock tree cells, repaired slew, setup and hold on the extracted wires, and routed
-the whole design again (DR33). The sign-off command passes 22 checks, among them the
-netlist checks, power (132.8 mW), IR drop (0.048%), hold at every corner and clock pin
-slew at tt. It fails on the ECO stage's result: setup -1.654 ns at ss, through weak
-buffers that its slew repair sized on wire-load estimates, 698 slew pins, 178 antenna
-nets after the reroute, and 13 router faults in one tile (6 shorts, 2 DRC markers). The
-views stage failed on a Makefile fault, since fixed, and was run after it. Of the
-project's own checks, the four-state reset check, the scan simulation and the floorplan
-check pass. The rule check (rule a 2,132, rule c 7) and the clock report (clk skew
-1.014 ns at ss) fail.
+The latest run, `make signoff BUILD_DIR=build/r15` at 7bf0495 (`runs/signoff_route15.rst`),
+routed the design to 0 router markers in 143 minutes on 12 threads (`route_15`). Its route
+stage stopped on its last line after writing the database, because its script was edited
+while it ran, so the make chain reached no ECO stage or views. The sign-off command was
+run by hand on the route stage's database as it stands (`signoff_route15`). DRC, LVS,
+routing, hold at every corner, equivalence, crossings, the grid and the bench pass. It
+fails on setup -0.006 ns at ss on one endpoint, 246 antenna nets, 580 slew pins and one
+capacitance pin at ss, and clock pin slew at tt on 70 pins. The checks that had not
+ended when this was written (IR drop, power, the bench on the final netlist) are not
+reported here. The clock report passes at both corners (0.516 ns on clk at ss), the four-state reset
+check passes on the final netlist, and the rule check reads rule a 1,195, rule b 0 and
+rule c 0. The ECO round that mends the antennas and slew (`eco_15`) cost the router about
+a whole route, and was stopped before it ended.
+Since that run, the flow routes the clock trunks alone on met3 and met4 before the full
+route (472242e, `runs/rule_a_trunks.rst`), which has not yet run in a whole route.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -58,18 +54,18 @@ figure. The table gives each target with the latest figure and the run that made
 | placed setup, ss_100C_1v60, 5% OCV, 375 ps, ideal clocks | WNS -0.63 ns or better | -0.378 ns on one band 2 read-data input, TNS -0.378 ns, at a density of 0.50 | `place_10`, 45b67ae | closed |
 | utilization at the start of placement | 45% | 45.2% (cells over the core less the SRAMs and their halos, strips included) | `place_10`, 45b67ae | closed |
 | early sign-off on the placed database (sdc, constrained, exceptions, taps) | no failure | SIGNOFF PARTIAL, no failure | `ci_948e48b`, 948e48b | closed |
-| scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `own_checks_route13`, 58ac8cd | closed |
-| setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | +0.004 ns | `cts_19`, 5608893 | closed before routing |
-| hold after the clock tree, ss and ff | 0 ns or better | +0.446 ns and +0.100 ns | `cts_19`, 5608893 | closed before routing |
-| clock insertion delay to the frame-store port registers, ss | about 2.5 ns (plan) | 2.160 to 2.421 ns (extracted parasitics) | `clock_report_route13`, ad3a80a | closed |
-| skew | 0.6 ns | 1.014 ns (clk) and 0.679 ns (ring_clk) at ss, 0.348 and 0.219 ns at ff (extracted parasitics) | `clock_report_route13`, ad3a80a | open |
-| port registers against the mean clock arrival (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart | within 0.411 ns at every corner; clock pin slew at tt 144.9 ps at worst | `signoff_route13`, 58ac8cd | closed |
-| global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_22`, 5608893 | closed |
-| setup after global routing and repair, ss and ff | 0 ns or better | +0.118 ns and +2.639 ns; hold +0.313 ns and +0.084 ns | `groute_22`, 5608893 | closed before detailed routing |
-| antenna violations after global routing | 0 | 0 nets | `groute_22`, 5608893 | closed before detailed routing |
-| detailed routing violations | 0 | 0 after 22 iterations in the route stage (`route_13`); 13 in one tile after the ECO stage's whole reroute (76,254 after its first iteration) | `route_13` and `eco_13`, 58ac8cd | open |
-| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup -1.654 ns at ss (TNS -4.641 ns), hold +0.084 ns at ff; IR drop 0.048%, power 132.8 mW; DRC 2 markers; LVS 6 shorts; 178 antenna nets; 698 slew pins; rule a 2,132, rule b 0, rule c 7 | `signoff_route13` and `check_rules_route13`, 58ac8cd | open |
-| outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 44.7% by the floorplan's count and 45.2% at the start of placement; frozen with the RTL, and the floorplan check fails on any other die | `place_10`, 45b67ae; `check_floorplan_outline`, 58ac8cd | closed in the project; the locked limits do not list it yet (`signoff/pending`) |
+| scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `make signoff` chain at 7bf0495 on `place_15` | closed |
+| setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | +0.138 ns | `cts_21`, 7bf0495 | closed before routing |
+| hold after the clock tree, ss and ff | 0 ns or better | +0.468 ns and +0.099 ns | `cts_21`, 7bf0495 | closed before routing |
+| clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.962 to 2.083 ns (extracted parasitics) | `clock_report_route15`, 472242e on `route_15` | closed |
+| skew | 0.6 ns | 0.516 ns (clk) and 0.564 ns (ring_clk) at ss, 0.191 and 0.193 ns at ff (extracted parasitics, register clock pins, no derates) | `clock_report_route15`, 472242e on `route_15` | closed on the route stage's database |
+| port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | clock pin slew 256.82 ps at tt on 70 of 9,684 pins | `signoff_route15`, 7bf0495 | open |
+| global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_24`, 7bf0495 | closed |
+| setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.135 ns and +2.739 ns; hold +0.449 ns and +0.097 ns | `groute_24`, 7bf0495 | setup short of its margin; hold closed |
+| antenna violations after global routing | 0 | 2 nets after five rounds of repair | `groute_24`, 7bf0495 | open |
+| detailed routing violations | 0 | 0 after 22 iterations in 143 minutes | `route_15`, 7bf0495 | closed |
+| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup -0.006 ns at ss on 1 endpoint, hold met at every corner; DRC 0, LVS clean; 246 antenna nets; 580 slew pins and 1 capacitance pin at ss; rule a 1,195, rule b 0, rule c 0; IR drop and power not ended in this run | `signoff_route15` and `check_rules_route15`, 7bf0495 | open |
+| outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
 ## Building and testing
 
@@ -91,7 +87,7 @@ placed database and the floorplan check. Other targets:
 | `make xcheck` | the four-state reset check, on the synthesized netlist |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make cases` | the test cases, regenerated by `model/gen_cases.py` |
-| `make signoff` | every stage, then the sign-off command and the project's own checks; the two detailed routes (the route stage and the ECO stage's whole reroute) took 79 and about 130 minutes on 8 threads |
+| `make signoff` | every stage, then the sign-off command and the project's own checks; on the machine of `route_15` the stages up to global routing took 32 minutes and the route stage 143 on 12 threads |
 
 ## Views
 
@@ -119,28 +115,22 @@ rebuild, and a copy made by every `make views` would always match.
 
 ## Open items
 
-- In `make signoff` at 58ac8cd the ECO stage's slew repair sized new buffers on
-  wire-load estimates, so a `clkbuf_1` drove a long new net after the reroute
-  (`wire22788`, 247 fF at a 4.5 ns slew, on the worst setup path). The stage now
-  estimates new nets from their placement under the extraction (3be0835). A trial of it,
-  stopped before routing, reached +0.10 ns of setup and hold, but the stage has not yet
-  run through its reroute and sign-off. Its whole reroute also gives a new set of antenna
-  nets (178, of which 25 were among the 288 it mended) and converged more slowly than the
-  first route, to 13 faults after 30 iterations (`runs/signoff_route13.rst`).
-- Rule a: the detailed router reaches the clock pins of clock gates and the inputs of
-  clock buffers by met1 and met2 pieces longer than a via stack (2,132).
-- Rule c: the reserved met4 track at x = 1111.82 um straddles the west edges of band 1
-  and band 4, and 7 via pads on their pins reach 0.05 um onto it. A trial with the met4
-  strips 0.30 um from the SRAM edges left 1,394 met4 faults at the edges, so that is not
-  the fix. Moving those SRAMs so that no reserved track crosses an SRAM edge would
-  remove them.
-- Clock tree. The skew is 1.014 ns on clk and 0.679 ns on ring_clk at ss on the routed
-  database, over the 0.6 ns of the plan. A gating pair stands at about 0.68 ns however
-  well the registers are balanced, and only a shorter tree would lower that
-  (`runs/clock_balance.rst`). The frame-store port registers are clocked early and
-  listed apart for sign-off's window around the mean arrival (DR32).
-- The locked limits do not list the frozen outline yet, so the sign-off command does not
-  compare it. The floorplan check holds the die to it.
+- Antennas. The route stage leaves 246 nets that break the antenna rule, where the
+  global route's check and repair found 22. An ECO round that mends them with 952 diodes
+  together with slew and hold repair (1,514 cells on 1,905 nets) cost the router 75,442
+  violations after its first iteration, about as much as a whole route (`eco_15`,
+  `runs/signoff_route15.rst`). The antennas must be closed before detailed routing, or
+  mended by diodes alone with every other cell locked.
+- Slew. The extraction of `route_15` reads 573 pins over the slew limit at ss. The
+  estimate after global routing read 111, left by its last antenna round, whose diodes
+  load long nets after the last repair.
+- Rule a: 1,195 met1 and met2 pieces on clock trunks in `route_15`, at the pins of tree
+  cells and where the global router moved a trunk edge below met3. The new
+  `route-trunks` stage routes the trunks alone on met3 and met4 first, which left none on
+  the trunks alone and 22 in a window trial (`runs/rule_a_trunks.rst`). A whole route
+  with it has not run yet, and the ECO stage still routes changed trunks on met1 to met4.
+- Run time. On this machine the route stage took 143 minutes on 12 threads, and the whole
+  run to sign-off is longer than a session when an ECO round costs a second route.
 - `.ci/run` took 12 to 20 minutes in this work, on 4 to 8 threads with other runs beside it.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
