@@ -31,9 +31,10 @@ while it ran, so the make chain reached no ECO stage or views. The sign-off comm
 run by hand on the route stage's database as it stands (`signoff_route15`). DRC, LVS,
 routing, hold at every corner, equivalence, crossings, the grid and the bench pass. It
 fails on setup -0.006 ns at ss on one endpoint, 246 antenna nets, 580 slew pins and one
-capacitance pin at ss, and clock pin slew at tt on 70 pins. The checks that had not
-ended when this was written (IR drop, power, the bench on the final netlist) are not
-reported here. The clock report passes at both corners (0.516 ns on clk at ss), the four-state reset
+capacitance pin at ss, and clock pin slew at tt on 70 pins. IR drop (0.046%),
+power (134.0 mW), the bench on the final netlist and the outline goals pass too, 22
+checks in all, and the verdict is SIGNOFF FAIL, because DRC, LVS and routing still had
+pending rows (since removed) and the views were missing. The clock report passes at both corners (0.516 ns on clk at ss), the four-state reset
 check passes on the final netlist, and the rule check reads rule a 1,195, rule b 0 and
 rule c 0. The ECO round that mends the antennas and slew (`eco_15`) cost the router about
 a whole route, and was stopped before it ended.
@@ -47,7 +48,7 @@ figure. The table gives each target with the latest figure and the run that made
 | 1080p frame | 1,333,333 cycles | 959,854 cycles (32 lanes) | bench `workload` in `ci_a595360`, a595360 | closed |
 | level-0 block rate | 370 cycles at 32 lanes | 351.9 cycles | bench `workload` in `ci_5255ddf`, 5255ddf | closed |
 | bench runs | all pass, 40 s together | 8 of 8, 38.5 s of simulation | `ci_a595360`, a595360 | closed |
-| bench on the final netlist | every run from 3 random starts and all ones | all 16 items of the sign-off `gatesim` check on the final netlist | `signoff_route13`, 58ac8cd | closed |
+| bench on the final netlist | every run from 3 random starts and all ones | all 16 items of the sign-off `gatesim` check on the final netlist | `signoff_route15`, 7bf0495 | closed |
 | mutants | 26 of 30, 14 of 20 in control | 100% and 85% in control (30 of 30, 17 of 20) | `ci_a595360`, a595360 | closed |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `ci_a595360`, a595360 | closed |
 | cells at synthesis | about 37,000 | 39,703 (37,460 without buffers and ties) | `ci_a595360`, a595360 | closed, within the 1.5 times that sign-off allows |
@@ -64,7 +65,7 @@ figure. The table gives each target with the latest figure and the run that made
 | setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.135 ns and +2.739 ns; hold +0.449 ns and +0.097 ns | `groute_24`, 7bf0495 | setup short of its margin; hold closed |
 | antenna violations after global routing | 0 | 2 nets after five rounds of repair | `groute_24`, 7bf0495 | open |
 | detailed routing violations | 0 | 0 after 22 iterations in 143 minutes | `route_15`, 7bf0495 | closed |
-| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup -0.006 ns at ss on 1 endpoint, hold met at every corner; DRC 0, LVS clean; 246 antenna nets; 580 slew pins and 1 capacitance pin at ss; rule a 1,195, rule b 0, rule c 0; IR drop and power not ended in this run | `signoff_route15` and `check_rules_route15`, 7bf0495 | open |
+| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup -0.006 ns at ss on 1 endpoint, hold met at every corner; DRC 0, LVS clean; 246 antenna nets; 580 slew pins and 1 capacitance pin at ss; rule a 1,195, rule b 0, rule c 0; IR drop 0.046%, power 134.0 mW | `signoff_route15` and `check_rules_route15`, 7bf0495 | open |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
 ## Building and testing
