@@ -132,6 +132,6 @@ rebuild, and a copy made by every `make views` would always match.
   with it has not run yet, and the ECO stage still routes changed trunks on met1 to met4.
 - Run time. On this machine the route stage took 143 minutes on 12 threads, and the whole
   run to sign-off is longer than a session when an ECO round costs a second route.
-- `.ci/run` took 12 to 20 minutes in this work, on 4 to 8 threads with other runs beside it.
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads on the machine of `route_15` (`ci_bd2df6d`), over its 20-minute aim.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
