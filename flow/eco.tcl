@@ -71,11 +71,15 @@ proc net_pins {block} {
   return $pins
 }
 
-# Repair in rounds on the routed database. Each round extracts the wires, mends antennas, slew, capacitance, setup
-# and hold, places the new and resized cells on free sites with every other cell locked, and routes only the nets of
-# the changed cells again. Moving neighbours and routing the whole design again took 145 minutes and left 13 faults
-# and 178 new antenna nets (eco_13).
-set eco_rounds 2
+# Repair in rounds on the routed database. Each round extracts the wires and mends either the antennas, while any
+# are left, or else slew, capacitance, setup and hold; it places the new and resized cells on free sites with every
+# other cell locked, and routes only the nets of the changed cells again. Moving neighbours and routing the whole
+# design again took 145 minutes and left 13 faults and 178 new antenna nets (eco_13). Diodes alone are cheap for the
+# detailed router, since they are small and land beside their nets (incprobe: 1,450 diodes, 480 violations after 6
+# iterations in 14 minutes), while a round that also put 1,514 resized and new cells into the routed design left
+# 75,442 violations after the router's first iteration (eco_15), as many as a whole route; so the two kinds of
+# change go in rounds of their own.
+set eco_rounds 4
 set eco_slew_margin 10
 set eco_setup_margin 0.05
 set eco_route_iterations 20
@@ -112,7 +116,8 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 
   # Mend the antennas with diodes, the port nets opened for it.
   set diodes_before [llength [lsearch -all -glob [dict keys $before] ANTENNA_*]]
-  if {$antennas} {
+  set antenna_round [expr {$antennas > 0}]
+  if {$antenna_round} {
     set kept_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
     foreach net $kept_nets {
       $net setDoNotTouch 0
@@ -124,7 +129,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   }
 
   # Strengthen the tree cells that drive slow clock pins.
-  set strengthened [strengthen_clock_cells]
+  set strengthened [expr {$antenna_round ? 0 : [strengthen_clock_cells]}]
 
   # Open the global router, which takes the routed wires as its routes, and connect the diodes and the strengthened
   # cells again so that it routes their nets anew. Cells changed with the router open stopped the estimates below on
@@ -148,15 +153,17 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # Estimate every net from its placement and read the extraction over it again, so that the nets that repair
   # creates or changes are estimated from their placement: with wire-load estimates, slew repair let a clkbuf_1 drive
   # a new 1.2 mm net at a 4.5 ns slew (eco_13). Estimated before the global router opened, repair stopped on EST-0104.
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $build/eco/round$round.$corner.spef
-  }
+  if {!$antenna_round} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build/eco/round$round.$corner.spef
+    }
 
-  # slew, capacitance, setup and hold
-  repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes $setup_repair_passes
-  repair_timing -hold -hold_margin $hold_margin
+    # slew, capacitance, setup and hold
+    repair_design -slew_margin $eco_slew_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes $setup_repair_passes
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
   # Place the new and resized cells on free sites, every other cell locked.
   set locked {}
@@ -202,7 +209,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     }
   }
   set diodes [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ANTENNA_*]] - $diodes_before}]
-  puts "eco: round $round changed $cells cells ($diodes diodes, $strengthened clock cells strengthened) on [dict size $changed] nets"
+  puts "eco: round $round ([expr {$antenna_round ? "antennas" : "timing"}]) changed $cells cells ($diodes diodes, $strengthened clock cells strengthened) on [dict size $changed] nets"
 
   # Route the changed nets.
   global_route -end_incremental

@@ -70,10 +70,14 @@ puts [read [open $reports/groute_before_repair.txt]]
 # standard deviations of the estimate's optimism against the extraction of route_13 above its mean; the via
 # capacitance that an estimate lacks made the worst endpoint 0.53 ns optimistic even so (runs/rc_calibration.rst).
 set groute_setup_margin 0.3
+# Repair slew to a margin of 20%. On the 578 pins of route_15 over the slew limit at sign-off, the extracted slew
+# stood 1.13 times the global route's estimate at the median and 1.21 times at the upper quartile, and 504 of them
+# were estimated over 0.6 ns (trial ant16).
+set groute_slew_margin 20
 proc repair_routed {round} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::groute_slew_margin
   repair_timing -setup -setup_margin $::groute_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes $::setup_repair_passes
   repair_timing -hold -hold_margin $::hold_margin
   set_padding
@@ -100,11 +104,18 @@ proc repair_routed_antennas {} {
 }
 
 # Repair, then repair the antennas. The diodes load long nets, and broke the slew limit on 720 pins in a trial, so
-# repair once more and mend the antennas that this leaves.
+# repair once more and mend the antennas that this leaves. The diodes of that last antenna repair left 111 pins over
+# the slew limit in route_15, 65 of them diodes' own pins, so repair slew and capacitance once more after it.
 repair_routed 1
 repair_routed_antennas
 repair_routed 2
 repair_routed_antennas
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $groute_slew_margin
+set_padding
+detailed_placement -max_displacement {1000 160}
+global_route -end_incremental -congestion_report_file $reports/groute_incremental_congestion_3.rpt
 check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.txt
 

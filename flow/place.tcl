@@ -92,42 +92,142 @@ set_input_delay -clock clk 0.0 [get_ports scan_en]
 repair_tie_fanout -separation $tie_separation $tie_cell/LO
 repair_tie_fanout -separation $tie_separation $tie_cell/HI
 
-# Drive each SRAM input whose driver stands more than 100 um away from a buffer beside the pin: on the strip of a
-# long edge, or at the spine's edge of the halo for a control-edge pin. Global placement put most write-data and
-# address registers in the column, up to 1.5 mm from their pins, and those met1 and met3 runs broke the slew limit
-# and the antenna rule at the macro pins (route_13).
+# The SRAM inputs and the antenna rule. The run-time SRAM view gives each input 0.06 um2 of gate, so one diode
+# (sky130_fd_sc_hd__diode_2) lets about 95 um of met3 or met4 reach a pin, and no number of diodes lets 200 um:
+# the rule's diffusion allowance grows slowly past one diode. In route_15, 46 SRAM pins broke the rule after
+# detailed routing, up to 51 times over: write-data buffers that had been moved along the strip to the SRAM's far
+# end, and tie cells that stood 760 um from port 1's pins on the die-facing edge. Global routing's antenna check read
+# 0 on such nets, with global routes that matched the routed wires' layers and lengths (trial ant16), so its repair
+# does not mend them. The flow shapes these nets here instead: a driver beside each pin, a diode on each net, and
+# the constant pins of one SRAM edge on one tie cell.
 set sram_input_buffer sky130_fd_sc_hd__buf_4
-set sram_input_reach [expr {round(100 * $dbu)}]
+set sram_input_diode sky130_fd_sc_hd__diode_2
+set sram_input_reach [expr {round(40 * $dbu)}]
 set strip_middle [expr {round(($strip_clearance + $strip_width / 2) * $dbu)}]
 set halo_edge [expr {round(($macro_halo + 2) * $dbu)}]
-set sram_inputs 0
+set core [$block getCoreArea]
+# cells that stand beside SRAM pins on purpose, which move_cells_off_macros leaves alone
+set ::sram_pin_cells [dict create]
+
+# The spot for a cell that serves pins at (x, y) on an edge of the SRAM whose box is given: the middle of the strip
+# beside a long edge, or the halo's outer edge in front of a control edge. A control edge that faces the die's edge
+# has no rows in front of it, so its cells go to the end of the nearer strip.
+proc sram_pin_spot {box x y} {
+  set edges [dict create west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? "west" : "east"}]
+  set strip_x [expr {$side eq "west" ? [$box xMin] - $::strip_middle : [$box xMax] + $::strip_middle}]
+  set end_margin [expr {round(3 * $::dbu)}]
+  switch $edge {
+    west - east { return [list $edge $strip_x $y] }
+    south {
+      if {[$box yMin] - $::halo_edge > [$::core yMin]} { return [list $edge $x [expr {[$box yMin] - $::halo_edge}]] }
+      return [list $edge $strip_x [expr {[$box yMin] + $end_margin}]]
+    }
+    north {
+      if {[$box yMax] + $::halo_edge < [$::core yMax]} { return [list $edge $x [expr {[$box yMax] + $::halo_edge}]] }
+      return [list $edge $strip_x [expr {[$box yMax] - $end_margin}]]
+    }
+  }
+}
+
+proc place_pin_cell {inst x y} {
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  dict set ::sram_pin_cells [$inst getName] 1
+}
+
+# one diode on the net, at the given spot
+set sram_diodes 0
+proc add_sram_diode {net x y} {
+  incr ::sram_diodes
+  set diode [odb::dbInst_create $::block [[ord::get_db] findMaster $::sram_input_diode] sram_diode_$::sram_diodes]
+  [$diode findITerm DIODE] connect $net
+  place_pin_cell $diode $x $y
+}
+
+# Gather the constant SRAM inputs by SRAM, level and edge, and the driven ones that need a buffer.
+set tie_groups [dict create]
+set driven {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set box [$inst getBBox]
   foreach pin [$inst getITerms] {
     set mterm [$pin getMTerm]
     set net [$pin getNet]
-    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [string match clk* [$mterm getName]] || $net eq "NULL"} continue
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || $net eq "NULL"} continue
     set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
-    if {$driver eq "" || [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $tie_cell]} continue
+    if {$driver eq ""} continue
+    set tied [expr {[[$driver getInst] getMaster] eq [[ord::get_db] findMaster $tie_cell]}]
+    # the clock tree drives the clock pins in use
+    if {!$tied && [string match clk* [$mterm getName]]} continue
     set pin_box [$pin getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) <= $sram_input_reach} continue
-    set edges [dict create west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    switch [lindex [lsort -stride 2 -index 1 -integer $edges] 0] {
-      west { set x [expr {[$box xMin] - $strip_middle}] }
-      east { set x [expr {[$box xMax] + $strip_middle}] }
-      south { set y [expr {[$box yMin] - $halo_edge}] }
-      north { set y [expr {[$box yMax] + $halo_edge}] }
+    if {$tied} {
+      set edge [lindex [sram_pin_spot $box $x $y] 0]
+      dict lappend tie_groups [list [$inst getName] [[$driver getMTerm] getName] $edge] [list $pin $x $y]
+    } else {
+      lappend driven [list $inst $pin $driver $x $y]
     }
-    incr sram_inputs
-    insert_buffer -buffer_cell $sram_input_buffer -load_pins [list [sta::find_pin "[$inst getName]/[$mterm getName]"]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name sram_input_$sram_inputs -net_name sram_input_$sram_inputs
   }
 }
-puts "placement: $sram_inputs SRAM inputs buffered beside their pins"
+
+# One tie cell for each group, with a diode, at the spot of the pins' middle. The other ties go.
+set sram_ties 0
+set ties_removed 0
+dict for {key members} $tie_groups {
+  lassign $key name level edge
+  set box [[$block findInst $name] getBBox]
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [sram_pin_spot $box $x $y] edge spot_x spot_y
+  set keep_net [[lindex $members 0 0] getNet]
+  set keep_tie [lindex [lmap term [$keep_net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+  foreach member [lrange $members 1 end] {
+    set pin [lindex $member 0]
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect $keep_net
+    if {[llength [$old_net getITerms]] == 1} {
+      set old_tie [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbInst_destroy $old_tie
+      odb::dbNet_destroy $old_net
+      incr ties_removed
+    }
+  }
+  place_pin_cell $keep_tie $spot_x $spot_y
+  add_sram_diode $keep_net $spot_x $spot_y
+  incr sram_ties
+}
+puts "placement: [dict size $tie_groups] groups of constant SRAM inputs on $sram_ties tie cells, $ties_removed tie cells removed"
+
+# Drive each other SRAM input whose driver stands more than 40 um from the pin from a buffer at the pin's spot.
+set sram_inputs 0
+foreach item $driven {
+  lassign $item inst pin driver x y
+  set net [$pin getNet]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [sram_pin_spot [$inst getBBox] $x $y] edge spot_x spot_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) > $sram_input_reach} {
+    incr sram_inputs
+    set buffer_name sram_input_$sram_inputs
+    insert_buffer -buffer_cell $sram_input_buffer -load_pins [list [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"]] \
+      -location [list [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}]] -buffer_name $buffer_name \
+      -net_name $buffer_name
+    # insert_buffer may append a number to the names that it is given: take the buffer as the pin's new driver
+    set net [$pin getNet]
+    set buffer [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+    place_pin_cell $buffer $spot_x $spot_y
+  } else {
+    lassign [[$driver getInst] getLocation] spot_x spot_y
+  }
+  add_sram_diode $net $spot_x $spot_y
+}
+puts "placement: $sram_inputs SRAM inputs buffered beside their pins, $sram_diodes diodes on SRAM input nets"
 
 # electrical repair
 estimate_parasitics -placement
@@ -163,7 +263,7 @@ proc move_cells_off_macros {reach} {
   }
   set moved 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $::sram_pin_cells [$inst getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

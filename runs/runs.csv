@@ -163,3 +163,4 @@ clock_report_route15,clock report on route_15 with its extraction (clk 0.516 ns 
 signoff_route15,sign-off command on route_15 filled as it stands (3 threads; DRC LVS routing pass; 246 antenna nets; 580 slew pins; clock pin slew at tt on 70 pins),-0.006,-0.006,,,0,,,,7bf0495,signoff_route15.rst
 eco_15,first ECO round on route_15 (1514 cells on 1905 nets; 75442 violations after iteration 0; 46902 after 2; stopped),,,,,46902,,,,472242e,signoff_route15.rst
 ci_bd2df6d,CI on a clean checkout (pass; 8 threads; 29 min 52 s on the machine of route_15),,,,,,,,,bd2df6d,ci.rst
+place_16,placement with the SRAM inputs shaped (50 shared tie cells; 430 SRAM input buffers; 480 diodes; 12 threads; 708 s),0.120,0.000,0.140,,,516881,,45.3,uncommitted flow on 440d7df,sram_pins.rst
