@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and the plan, and a second set of cases was worked through the plan later. The changes
 to the floorplan (DR16 to DR18, and the row strips that now fix DR17 and DR18) and to the
 clock tree (DR19 to DR24) had the same review, and so had the floorplan change of DR35 and
-the clock change of DR39. DR25 to DR34 and DR36 to DR38 come from runs of the flow and had
+the clock change of DR39. DR25 to DR34 and DR36 to DR38, DR40 and DR41 come from runs of the flow and had
 no separate review. Each row
 gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. The bench runs named here are the ``+test=`` runs of
@@ -394,3 +394,29 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
      - ``clock_report_route15``: 0.516 ns on clk and 0.564 ns on ring_clk at ss on the
        routed wires; rule a of ``scripts/check_rules.py`` on ``route_15``: 1,195, down
        from 2,132, with no piece at a gate or register clock pin
+   * - DR40
+     - The SRAM inputs broke the antenna rule, and global routing's check did not see
+       them. 46 SRAM pins broke it after detailed routing of ``route_15``, up to 51 times
+       over: port 1's tie cells stood about 760 um from their pins on the die-facing edge,
+       and the write-data buffers had been moved to the strip's end at the spine. At an
+       antenna gate area of 0.06 um2, one diode lets about 95 um of one layer reach a pin.
+     - serious
+     - Placement puts the constant inputs of each SRAM edge on one tie cell beside the
+       pins, buffers every other input whose driver is over 40 um away at a spot beside
+       its pin, puts a diode on every SRAM input net, and leaves these cells where they
+       are when it clears the SRAM gaps (``runs/sram_pins.rst``).
+     - ``route_16``: no SRAM pin among the 169 antenna nets after detailed routing,
+       against 46 of 246 in ``route_15`` (``runs/signoff_route16.rst``); the other
+       antenna nets stay open
+   * - DR41
+     - Global routing's estimate read slews low. 578 pins broke the slew limit at
+       sign-off of ``route_15`` where the global route stage had left 111, most of them
+       diode pins from its last antenna repair.
+     - serious
+     - Global routing repairs slew to a margin of 20%, from the measured ratio of
+       extracted to estimated slew (median 1.13), and repairs slew once more after its
+       last antenna repair (``runs/slew_estimate.rst``).
+     - ``route_16``: 12 pins over the slew limit at ss on the extraction of the route
+       stage's database, against 573 in ``route_15``; 10 of them are on the level-3 clock
+       net that the tree leaves unrepeated (``runs/signoff_route16.rst``), so the check
+       stays open

@@ -426,6 +426,13 @@ and global routing overflowed. Inside each halo, a strip of rows 18.4 um wide ru
 each long SRAM edge, 5 um clear of the macro, under a soft placement blockage. Global
 placement leaves the strips empty. Legalization places the repair buffers of the SRAM
 wires, the antenna diodes and the tie cells of the SRAM inputs on them, beside the pins.
+The run-time SRAM view gives each input an antenna gate area of 0.06 um2, at which one
+diode lets only about 95 um of one layer reach the pin, so placement shapes every SRAM
+input net. An input whose driver stands over 40 um from the pin gets a buf_4 beside the
+pin: on the strip for a pin on a long edge, at the halo's outer edge for a pin on a
+control edge. The constant inputs of one SRAM edge and level share one tie cell there;
+for port 1's pins on the edge that faces the die's edge, where no rows lie, it stands at
+the end of the nearer strip. Every SRAM input net has one diode at its driver.
 Each strip row has a tap of its own, and each strip has a VDD and a VSS met4 strap. The
 SRAM rows start 27.6 um in from the west and east core edges, so that the outer edges of
 the end SRAMs have strips too. The SRAMs' data pins are met4 stubs in notches of the

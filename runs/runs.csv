@@ -163,4 +163,11 @@ clock_report_route15,clock report on route_15 with its extraction (clk 0.516 ns 
 signoff_route15,sign-off command on route_15 filled as it stands (3 threads; DRC LVS routing pass; 246 antenna nets; 580 slew pins; clock pin slew at tt on 70 pins),-0.006,-0.006,,,0,,,,7bf0495,signoff_route15.rst
 eco_15,first ECO round on route_15 (1514 cells on 1905 nets; 75442 violations after iteration 0; 46902 after 2; stopped),,,,,46902,,,,472242e,signoff_route15.rst
 ci_bd2df6d,CI on a clean checkout (pass; 8 threads; 29 min 52 s on the machine of route_15),,,,,,,,,bd2df6d,ci.rst
-place_16,placement with the SRAM inputs shaped (50 shared tie cells; 430 SRAM input buffers; 480 diodes; 12 threads; 708 s),0.120,0.000,0.140,,,516881,,45.3,uncommitted flow on 440d7df,sram_pins.rst
+place_16,placement with the SRAM inputs shaped (50 shared tie cells; 430 SRAM input buffers; 480 diodes; 12 threads; 708 s),0.120,0.000,0.140,,,516881,,45.3,2920e8f,sram_pins.rst
+ci_2920e8f,CI on a clean checkout (pass; 3 threads beside the route stage of route_16; 35 min 20 s),,,,,,,,,2920e8f,ci.rst
+cts_22,tree stage on place_16 (12 threads; 496 s),-0.007,-0.042,0.101,,,564528,51598,,2920e8f,signoff_route16.rst
+groute_25,global route with a 20% slew margin and a slew repair after the last antenna round (12 threads; 614 s; 26 slew pins; 2 antenna nets),0.142,0.000,0.101,0,,584207,55412,,2920e8f,signoff_route16.rst
+route_trunks_16,trunk route stage (264 clock nets alone on met3 and met4; 12 threads; 249 s; 7 markers),,,,,7,,,,2920e8f,signoff_route16.rst
+route_16,route stage (12 threads; 158 min; 22 iterations; 169 antenna nets and none at an SRAM pin; extracted setup +0.069 ns and hold +0.092 ns; 12 slew pins; 1 capacitance pin),0.069,,0.092,,0,584207,55412,,2920e8f,signoff_route16.rst
+check_rules_route16,rule check on route_16 (rule a 345; rule b 0; rule c 0),,,,,,,,,2920e8f,signoff_route16.rst
+clock_report_route16,clock report on route_16 with the ECO stage's first extraction (clk 0.496 ns and ring_clk 0.425 ns at ss; 0.188 and 0.139 ns at ff; port registers 1.961 to 2.095 ns; pass),,,,,,,,,2920e8f,signoff_route16.rst
