@@ -71,6 +71,37 @@ proc net_pins {block} {
   return $pins
 }
 
+# Route the changed nets. The router stopped in its third iteration on DRT-1231 in eco_16, on an SRAM pin whose net
+# the round had not changed (u_current_1 din0[30]). Take the wires off the nets of the pins that it names and route
+# again, at most three times; any other error stops the stage.
+proc route_changed_nets {round} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $::eco_route_iterations -or_seed $::route_seed \
+        -output_drc $::reports/eco_drc_$round.rpt -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {-> name} $pins {
+      set iterm [[ord::get_db_block] findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $name, which is no connected pin"
+      }
+      set net [$iterm getNet]
+      puts "eco: round $round, attempt $attempt: no access point at $name, wires taken off [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "eco: round $round: the detailed router found no access point after three attempts"
+}
+
 # Repair in rounds on the routed database. Each round extracts the wires and mends either the antennas, while any
 # are left, or else slew, capacitance, setup and hold; it places the new and resized cells on free sites with every
 # other cell locked, and routes only the nets of the changed cells again. Moving neighbours and routing the whole
@@ -214,7 +245,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # Route the changed nets.
   global_route -end_incremental
   global_connect
-  detailed_route -droute_end_iter $eco_route_iterations -or_seed $route_seed -output_drc $reports/eco_drc_$round.rpt -verbose 1
+  route_changed_nets $round
   set markers 0
   if {[file exists $reports/eco_drc_$round.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]

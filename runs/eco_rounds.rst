@@ -63,3 +63,13 @@ clock cells, 436 resized cells, 66 slew and 24 hold buffers) on 1,905 nets, and 
 router read 75,442 violations after iteration 0, 52,005 after 1 and 46,902 after 2, as
 many as the whole route (``runs/signoff_route15.rst``). The stage was stopped during
 iteration 3.
+
+Antenna rounds apart (eco_16)
+-----------------------------
+
+Rounds now mend antennas alone while any are left, and timing after. On ``route_16``
+(2920e8f) the first round placed 505 diodes on 335 nets, and the router read 8,623
+violations after iteration 0 and 2,988 after iteration 1, each iteration under four
+minutes, then stopped on DRT-1231 at an SRAM pin whose net had not changed
+(``runs/signoff_route16.rst``). The stage now takes the wires off the named pin's net and
+routes again, at most three times.

@@ -66,3 +66,43 @@ on this net (its driver, the six inputs and three diodes), and the other 2 on on
 net (``_36426_/Y`` and ``_36427_/A2``, 0.82 ns). The tree repeats a level only past 1,800 um, and no repair touches clock
 nets, so these pins stay until the repeat length is shortened, which is a change to the
 clock structure.
+
+Sign-off of the route stage's database (signoff_route16)
+--------------------------------------------------------
+
+In the scratch folder: ``flow/finish.tcl`` on a copy of ``6_route.odb`` (fill and the
+final netlist), the GDS by the flow's ``def2stream.py`` command, then ``signoff run
+signoff/ifrane_bve.toml -D build=<folder> -j 5`` (2,930 s), and ``make xcheck`` on the
+final netlist.
+
+* Verdict: SIGNOFF FAIL, 25 checks passed. ``slack`` failed only because
+  ``signoff/pending`` still held a row for it with nothing failing under it; the row is
+  removed. Setup +0.063 ns and hold +0.091 ns, the worst over every mode and corner.
+* Pass: lock, design, size, structure, bench, equiv, placement, grid, crossings,
+  macros, parasitics, corners, coverage, exceptions, sdc, constrained, routing, lvs,
+  power (134.08 mW), drc, ir (0.046%, 0.834 mV), gatesim, mutants, rtl and goals.
+* Open: antenna (169 nets, worst ``_01486_`` on met3 at ``place16815/A``, ratio 627
+  against 400); electrical (12 slew pins at ss, worst ``clk_level_2_0_delay_32/A``
+  0.903 ns, and ``u_field_1`` ``dout0[9]`` at 28.7 fF against 27.56 fF); clocks (clock
+  pin slew at tt 289.56 ps against 150 ps on 96 of 9,684 pins, worst
+  ``u_fs_port.response_dest[14]``, 70 in ``route_15``); rebuilt (no views); record.
+* The four-state reset check on the final netlist passes.
+
+ECO stage (eco_16)
+------------------
+
+``make eco BUILD_DIR=build/r16 NUM_THREADS=10``, beside the sign-off run. Round 1 read
+the figures above on its extraction (2 minutes for both corners), placed 505 diodes on
+335 nets with every other cell locked, and the router read 8,623 violations after
+iteration 0 (3 min 34 s) and 2,988 after iteration 1 (2 min 25 s), against 75,442 and
+52,005 in ``eco_15``. At the start of iteration 2 it stopped on DRT-1231, ``Pin
+u_mem_current.u_current_1.u_macro/din0[30] does not have access point``, on a net that
+the round had not changed, 13 minutes into the stage.
+
+The stage now catches DRT-1231, takes the wires off the net of each pin that the router
+names, and routes again, at most three times; any other error still stops it. The retry
+was run against a stand-in for ``detailed_route`` that fails twice with DRT-1231 and then
+returns (it routed on the third call) and against one that keeps failing (the stage
+stopped after three attempts). Whether the real router recovers in the same session has
+not been seen: the stage was started again at 03:21 UTC and had not reached that point
+when this was written.

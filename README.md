@@ -12,8 +12,8 @@ as one flat level named `ifrane_bve`.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the route stage's database of `route_15` (7bf0495), filled, before
-any ECO round (`runs/signoff_route15.rst`): the two rows of SRAMs, the logic column from
+The picture shows the route stage's database of `route_16` (2920e8f), filled, before
+any ECO round (`runs/signoff_route16.rst`): the two rows of SRAMs, the logic column from
 north to south and the spine from west to east, the cells coloured by unit, the clock
 trunks, and the reserved met4 tracks. The placement with the flops coloured by unit is
 in `runs/place.png` (`place_8`).
@@ -24,22 +24,23 @@ The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/speci
 After the freeze, an RTL change needs a reason from a report, a review or a failing test.
 The RTL passes its testbench.
 
-The latest run, `make signoff BUILD_DIR=build/r15` at 7bf0495 (`runs/signoff_route15.rst`),
-routed the design to 0 router markers in 143 minutes on 12 threads (`route_15`). Its route
-stage stopped on its last line after writing the database, because its script was edited
-while it ran, so the make chain reached no ECO stage or views. The sign-off command was
-run by hand on the route stage's database as it stands (`signoff_route15`). DRC, LVS,
-routing, hold at every corner, equivalence, crossings, the grid and the bench pass. It
-fails on setup -0.006 ns at ss on one endpoint, 246 antenna nets, 580 slew pins and one
-capacitance pin at ss, and clock pin slew at tt on 70 pins. IR drop (0.046%),
-power (134.0 mW), the bench on the final netlist and the outline goals pass too, 22
-checks in all, and the verdict is SIGNOFF FAIL, because DRC, LVS and routing still had
-pending rows (since removed) and the views were missing. The clock report passes at both corners (0.516 ns on clk at ss), the four-state reset
-check passes on the final netlist, and the rule check reads rule a 1,195, rule b 0 and
-rule c 0. The ECO round that mends the antennas and slew (`eco_15`) cost the router about
-a whole route, and was stopped before it ended.
-Since that run, the flow routes the clock trunks alone on met3 and met4 before the full
-route (472242e, `runs/rule_a_trunks.rst`), which has not yet run in a whole route.
+The latest run, `make route BUILD_DIR=build/r16` at 2920e8f (`runs/signoff_route16.rst`),
+shaped the SRAM input nets at placement (`runs/sram_pins.rst`), repaired slew to a 20%
+margin at global routing (`runs/slew_estimate.rst`), routed the clock trunks alone on
+met3 and met4 first, and routed the design to 0 router markers in 158 minutes on 12
+threads (`route_16`). The sign-off command ran on the route stage's database as it
+stands, filled (`signoff_route16`). Setup and hold are met at every corner, and DRC,
+LVS, routing, IR drop, power, equivalence, crossings, the grid, the bench and the bench
+on the final netlist pass. It leaves 169 antenna nets, none at an SRAM pin (246 in
+`route_15`, 46 at SRAM pins), 12 slew pins and 1 capacitance pin at ss (580 and 1), 10 of
+the slew pins on one level-3 clock net that the tree leaves unrepeated, and clock pin
+slew at tt on 96 pins. The views are missing, so the rebuilt check cannot pass. The
+clock report passes at both corners (0.496 ns on clk at ss), and the rule check reads
+rule a 345, rule b 0 and rule c 0. The ECO stage's first antenna round placed 505 diodes
+on 335 nets, and the router read 8,623 violations after its first iteration and 2,988
+after its second (75,442 and 52,005 in `eco_15`), then stopped on DRT-1231 at an SRAM pin
+(`eco_16`). The stage now takes the wires off a net that the router names so and routes
+again; that retry has run only against a stand-in for the router.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -56,16 +57,16 @@ figure. The table gives each target with the latest figure and the run that made
 | utilization at the start of placement | 45% | 45.2% (cells over the core less the SRAMs and their halos, strips included) | `place_10`, 45b67ae | closed |
 | early sign-off on the placed database (sdc, constrained, exceptions, taps) | no failure | SIGNOFF PARTIAL, no failure | `ci_948e48b`, 948e48b | closed |
 | scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `make signoff` chain at 7bf0495 on `place_15` | closed |
-| setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | +0.138 ns | `cts_21`, 7bf0495 | closed before routing |
-| hold after the clock tree, ss and ff | 0 ns or better | +0.468 ns and +0.099 ns | `cts_21`, 7bf0495 | closed before routing |
-| clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.962 to 2.083 ns (extracted parasitics) | `clock_report_route15`, 472242e on `route_15` | closed |
-| skew | 0.6 ns | 0.516 ns (clk) and 0.564 ns (ring_clk) at ss, 0.191 and 0.193 ns at ff (extracted parasitics, register clock pins, no derates) | `clock_report_route15`, 472242e on `route_15` | closed on the route stage's database |
-| port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | clock pin slew 256.82 ps at tt on 70 of 9,684 pins | `signoff_route15`, 7bf0495 | open |
-| global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_24`, 7bf0495 | closed |
-| setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.135 ns and +2.739 ns; hold +0.449 ns and +0.097 ns | `groute_24`, 7bf0495 | setup short of its margin; hold closed |
-| antenna violations after global routing | 0 | 2 nets after five rounds of repair | `groute_24`, 7bf0495 | open |
-| detailed routing violations | 0 | 0 after 22 iterations in 143 minutes | `route_15`, 7bf0495 | closed |
-| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup -0.006 ns at ss on 1 endpoint, hold met at every corner; DRC 0, LVS clean; 246 antenna nets; 580 slew pins and 1 capacitance pin at ss; rule a 1,195, rule b 0, rule c 0; IR drop 0.046%, power 134.0 mW | `signoff_route15` and `check_rules_route15`, 7bf0495 | open |
+| setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | -0.007 ns, TNS -0.042 ns; global routing repairs it | `cts_22`, 2920e8f | open before routing, closed after it |
+| hold after the clock tree, ss and ff | 0 ns or better | +0.475 ns and +0.101 ns | `cts_22`, 2920e8f | closed before routing |
+| clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.961 to 2.095 ns (extracted parasitics) | `clock_report_route16`, 2920e8f on `route_16` | closed |
+| skew | 0.6 ns | 0.496 ns (clk) and 0.425 ns (ring_clk) at ss, 0.188 and 0.139 ns at ff (extracted parasitics, register clock pins, no derates) | `clock_report_route16`, 2920e8f on `route_16` | closed on the route stage's database |
+| port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | clock pin slew 289.56 ps at tt on 96 of 9,684 pins | `signoff_route16`, 2920e8f | open |
+| global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_25`, 2920e8f | closed |
+| setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.142 ns and +2.740 ns; hold +0.490 ns and +0.101 ns; 26 slew pins on the estimate | `groute_25`, 2920e8f | setup short of its margin; hold closed |
+| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses nets that detailed routing then breaks (`runs/sram_pins.rst`) | `groute_25`, 2920e8f | open |
+| detailed routing violations | 0 | 0 after 22 iterations in 158 minutes | `route_16`, 2920e8f | closed |
+| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup +0.063 ns and hold +0.091 ns, the worst of every mode and corner; DRC 0, LVS clean; 169 antenna nets; 12 slew pins and 1 capacitance pin at ss; rule a 345, rule b 0, rule c 0; IR drop 0.046%, power 134.1 mW | `signoff_route16` and `check_rules_route16`, 2920e8f | open: antennas, slew, capacitance, rule a |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
 ## Building and testing
@@ -116,22 +117,22 @@ rebuild, and a copy made by every `make views` would always match.
 
 ## Open items
 
-- Antennas. The route stage leaves 246 nets that break the antenna rule, where the
-  global route's check and repair found 22. An ECO round that mends them with 952 diodes
-  together with slew and hold repair (1,514 cells on 1,905 nets) cost the router 75,442
-  violations after its first iteration, about as much as a whole route (`eco_15`,
-  `runs/signoff_route15.rst`). The antennas must be closed before detailed routing, or
-  mended by diodes alone with every other cell locked.
-- Slew. The extraction of `route_15` reads 573 pins over the slew limit at ss. The
-  estimate after global routing read 111, left by its last antenna round, whose diodes
-  load long nets after the last repair.
-- Rule a: 1,195 met1 and met2 pieces on clock trunks in `route_15`, at the pins of tree
-  cells and where the global router moved a trunk edge below met3. The new
-  `route-trunks` stage routes the trunks alone on met3 and met4 first, which left none on
-  the trunks alone and 22 in a window trial (`runs/rule_a_trunks.rst`). A whole route
-  with it has not run yet, and the ECO stage still routes changed trunks on met1 to met4.
-- Run time. On this machine the route stage took 143 minutes on 12 threads, and the whole
-  run to sign-off is longer than a session when an ECO round costs a second route.
+- Antennas. The route stage leaves 169 nets that break the antenna rule, none at an SRAM
+  pin, where the global router's check read 2; that check misses nets that the routed
+  wires break (`runs/sram_pins.rst`). The ECO stage mends them by diodes alone, with
+  every other cell locked: its first round (505 diodes) cost the router 8,623 violations
+  after one iteration, then stopped on DRT-1231 at an SRAM pin (`eco_16`). The retry that
+  now follows DRT-1231 has not yet run against the real router.
+- Slew. 10 of the 12 slew pins at ss are on the level-3 clk net of about 1,550 um, which
+  the tree repeats only past 1,800 um (0.90 ns at its loads). Shortening the repeat length
+  is a change to the clock structure and needs its own review and a new run from the tree
+  stage. One SRAM read-data pin is 1.1 fF over its capacitance limit.
+- Clock pin slew at tt: 96 pins over 150 ps, worst at the frame-store port registers,
+  which the ECO's timing rounds have not yet reached.
+- Rule a: 345 short met1 and met2 pieces at tree-cell pins on level-1 clock nets, with the
+  trunks routed alone first (1,195 before).
+- The views are not committed, since no whole `make signoff` has reached them.
+- Run time. The route stage took 158 minutes on 12 threads on this machine.
 - `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads on the machine of `route_15` (`ci_bd2df6d`), over its 20-minute aim.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
