@@ -103,6 +103,9 @@ The stage now catches DRT-1231, takes the wires off the net of each pin that the
 names, and routes again, at most three times; any other error still stops it. The retry
 was run against a stand-in for ``detailed_route`` that fails twice with DRT-1231 and then
 returns (it routed on the third call) and against one that keeps failing (the stage
-stopped after three attempts). Whether the real router recovers in the same session has
-not been seen: the stage was started again at 03:21 UTC and had not reached that point
-when this was written.
+stopped after three attempts). The stage was then started again at 03:21 UTC. Its round 1
+met DRT-1231 at the same pin at the same point, took the wires off
+``sram_input_33222543``, and the router started again in the same session: pin access
+ran anew, and it read 11,611 violations after iteration 0. The stage was still in that
+route when this was written, and the session's stop ends it, so no ECO round has yet
+finished.

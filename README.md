@@ -40,7 +40,8 @@ rule a 345, rule b 0 and rule c 0. The ECO stage's first antenna round placed 50
 on 335 nets, and the router read 8,623 violations after its first iteration and 2,988
 after its second (75,442 and 52,005 in `eco_15`), then stopped on DRT-1231 at an SRAM pin
 (`eco_16`). The stage now takes the wires off a net that the router names so and routes
-again; that retry has run only against a stand-in for the router.
+again: on its restart the router started over in the same session (11,611 violations
+after iteration 0), and the stage had not finished a round when this was written.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -121,8 +122,8 @@ rebuild, and a copy made by every `make views` would always match.
   pin, where the global router's check read 2; that check misses nets that the routed
   wires break (`runs/sram_pins.rst`). The ECO stage mends them by diodes alone, with
   every other cell locked: its first round (505 diodes) cost the router 8,623 violations
-  after one iteration, then stopped on DRT-1231 at an SRAM pin (`eco_16`). The retry that
-  now follows DRT-1231 has not yet run against the real router.
+  after one iteration, then stopped on DRT-1231 at an SRAM pin (`eco_16`). After the retry
+  that now follows DRT-1231 the router started over, and no round has finished yet.
 - Slew. 10 of the 12 slew pins at ss are on the level-3 clk net of about 1,550 um, which
   the tree repeats only past 1,800 um (0.90 ns at its loads). Shortening the repeat length
   is a change to the clock structure and needs its own review and a new run from the tree
