@@ -106,6 +106,6 @@ returns (it routed on the third call) and against one that keeps failing (the st
 stopped after three attempts). The stage was then started again at 03:21 UTC. Its round 1
 met DRT-1231 at the same pin at the same point, took the wires off
 ``sram_input_33222543``, and the router started again in the same session: pin access
-ran anew, and it read 11,611 violations after iteration 0. The stage was still in that
-route when this was written, and the session's stop ends it, so no ECO round has yet
-finished.
+ran anew, and it read 11,611 violations after iteration 0, 5,643 after iteration 1 and
+4,901 after iteration 2. The stage was stopped there at 03:57 UTC, to leave the cores to a
+CI run before the session's end, so no ECO round has yet finished.

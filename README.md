@@ -41,7 +41,8 @@ on 335 nets, and the router read 8,623 violations after its first iteration and 
 after its second (75,442 and 52,005 in `eco_15`), then stopped on DRT-1231 at an SRAM pin
 (`eco_16`). The stage now takes the wires off a net that the router names so and routes
 again: on its restart the router started over in the same session (11,611 violations
-after iteration 0), and the stage had not finished a round when this was written.
+after iteration 0, 4,901 after iteration 2), and the stage was stopped there, before it
+finished a round.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -123,7 +124,8 @@ rebuild, and a copy made by every `make views` would always match.
   wires break (`runs/sram_pins.rst`). The ECO stage mends them by diodes alone, with
   every other cell locked: its first round (505 diodes) cost the router 8,623 violations
   after one iteration, then stopped on DRT-1231 at an SRAM pin (`eco_16`). After the retry
-  that now follows DRT-1231 the router started over, and no round has finished yet.
+  that now follows DRT-1231 the router started over (4,901 violations after three
+  iterations); the stage was stopped there, and no round has finished yet.
 - Slew. 10 of the 12 slew pins at ss are on the level-3 clk net of about 1,550 um, which
   the tree repeats only past 1,800 um (0.90 ns at its loads). Shortening the repeat length
   is a change to the clock structure and needs its own review and a new run from the tree
