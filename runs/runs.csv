@@ -173,3 +173,4 @@ check_rules_route16,rule check on route_16 (rule a 345; rule b 0; rule c 0),,,,,
 clock_report_route16,clock report on route_16 with the ECO stage's first extraction (clk 0.496 ns and ring_clk 0.425 ns at ss; 0.188 and 0.139 ns at ff; port registers 1.961 to 2.095 ns; pass),,,,,,,,,2920e8f,signoff_route16.rst
 signoff_route16,sign-off command on route_16 filled as it stands (5 threads; 2930 s; 25 pass; DRC LVS routing setup hold IR power pass; 169 antenna nets; 12 slew pins; 1 capacitance pin; clock pin slew at tt on 96 pins),0.063,,0.091,,0,584210,,,2920e8f,signoff_route16.rst
 eco_16,first ECO round on route_16 (antennas only; 505 diodes on 335 nets; 8623 violations after iteration 0; 2988 after 1; stopped on DRT-1231; after the retry 11611 then 5643 then 4901 and stopped by hand),,,,,4901,,,,2920e8f,signoff_route16.rst
+ci_545b91d,CI on a clean checkout (pass; 5 threads; beside the ECO stage for its first 25 minutes; 32 min 49 s),,,,,,,,,545b91d,ci.rst

@@ -136,6 +136,6 @@ rebuild, and a copy made by every `make views` would always match.
   trunks routed alone first (1,195 before).
 - The views are not committed, since no whole `make signoff` has reached them.
 - Run time. The route stage took 158 minutes on 12 threads on this machine.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads on the machine of `route_15` (`ci_bd2df6d`), over its 20-minute aim.
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) and 32 min 49 s on 5 threads (`ci_545b91d`) on the machine of `route_15` and `route_16`, over its 20-minute aim.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
