@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and the plan, and a second set of cases was worked through the plan later. The changes
 to the floorplan (DR16 to DR18, and the row strips that now fix DR17 and DR18) and to the
 clock tree (DR19 to DR24) had the same review, and so had the floorplan change of DR35 and
-the clock change of DR39. DR25 to DR34 and DR36 to DR38, DR40 and DR41 come from runs of the flow and had
-no separate review. Each row
+the clock changes of DR39 and DR42. DR25 to DR34, DR36 to DR38, DR40, DR41, DR43 and DR44 come from runs of
+the flow and had no separate review. Each row
 gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. The bench runs named here are the ``+test=`` runs of
 ``tb/ifrane_bve_tb.sv``.
@@ -420,3 +420,49 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        stage's database, against 573 in ``route_15``; 10 of them are on the level-3 clock
        net that the tree leaves unrepeated (``runs/signoff_route16.rst``), so the check
        stays open
+   * - DR42
+     - The tree left ``clk``'s level-3 nets unrepeated, since the longest ran 1,545 um
+       from its driver against a repeat length of 1,800 um. Routed, that net carried
+       about 2,400 um of met3 and met4 and 0.53 pF, and its loads saw up to 0.903 ns of
+       slew at ss against the 0.75 ns limit (10 of the 12 slew pins of
+       ``signoff_route16``).
+     - serious
+     - The repeat length is 1,200 um, set from the routed wires: every ``clk`` level-3
+       net takes one repeater, ``ring_clk``'s keep one each, and the frame-store port
+       branch takes none. This change had a separate review from the requirements, the
+       specification and the change. It found that the length was not derived, that
+       ``ring_clk``'s longest net stood just short of a second repeater at 1,100 um,
+       which ``cts_23`` then showed (0.21 ns later at its latest register), that the
+       SRAM and field-port registers gain a stage against their port budgets, that skew
+       must be shown at ff as well as ss, and stale text in the specification; the
+       length and the text were set from these.
+     - ``cts_24``: 9 repeaters, ``clk``'s latest register 3.470 ns at ss (3.244 ns in
+       ``cts_22``), ``ring_clk``'s 3.061 ns as before; ``groute_27``: setup +0.043 ns
+       at ss and hold +0.074 ns at ff, no slew pin; the extraction of ``route_17``
+       and its clock report (``runs/route17.rst``)
+   * - DR43
+     - Global routing's antenna repair put in 720 jumpers in ``groute_25`` and its check
+       then read 2 nets, while the routed wires of ``route_16`` broke the rule on 169
+       nets, 184 of their 219 violations on met3. The detailed router only weighs a
+       jumper's guide as a cost and may take the span on the lower layer again.
+     - serious
+     - Global routing repairs antennas with diodes alone, which stand beside their gates
+       whatever route the detailed router takes.
+     - ``groute_27``: 3,762 diodes (3,280 and 720 jumpers in ``groute_25``) and 2 nets
+       on the global router's check; the antenna nets of ``route_17``
+       (``runs/route17.rst``)
+   * - DR44
+     - Clock pins slowed after the tree stage. All 96 register clock pins over 150 ps at
+       tt in ``signoff_route16`` lie on 12 leaf nets of ``u_fs_port`` whose registers
+       the global route stage's legalization moved 30 to 95 um after repair, so that
+       the nets' half-perimeter grew from 30-57 um to 60-197 um. The tree stage had
+       estimated these pins at 0.132 to 0.205 ns at ss, within its 0.21 ns limit; routed
+       they read 0.246 to 0.479 ns. On nets that nothing moved, routed slew ran at most
+       1.195 times the tree stage's estimate. The 10 SRAM clock pins read 0.184 to
+       0.288 ns at tt behind clkdlybuf4s15_1 delay cells, which have no stronger master;
+       the sign-off count covers register clock pins only.
+     - serious
+     - The ECO stage's timing rounds strengthen the tree cells whose clock pins are over
+       0.21 ns at ss on the extraction. The SRAM clock pins stay open.
+     - the ECO stage of ``route_17`` and its sign-off clock check
+       (``runs/route17.rst``)

@@ -332,12 +332,21 @@ cells nearer the pin than a register. Sign-off holds the registers on port paths
 registers apart, as registers clocked early for pin timing.
 
 ``ring_clk`` gets a tree of the same kind from the west edge. Its top point lies beside
-its pin, far from most of its registers, so the flow repeats long nets of the upper
-levels. Where the longest net that a level-2 or level-3 buffer of a tree drives passes
-1,800 um, every net of that level gets as many repeaters as the longest one needs, one
-clkbuf_16 for each 1,800 um started after the first. They are spaced evenly on the line
-from the driver to the centre of the net's loads, and the branches stay the same number
-of cells deep. The rule applies to ``clk`` as well.
+its pin, far from most of its registers.
+
+Both trees repeat the long nets of their upper levels, so that no tree net breaks the
+0.75 ns slew limit of the constraints at ss. Where the longest net that a level-2 or
+level-3 buffer of a tree drives passes 1,200 um from its driver to its farthest load,
+every net of that level gets as many repeaters as the longest one needs, one clkbuf_16
+for each 1,200 um started after the first. They are spaced evenly on the line from the
+driver to the centre of the net's loads, and the branches stay the same number of cells
+deep. The length comes from the routed wires. Unrepeated, ``clk``'s longest level-3
+net, 1,545 um from its driver, carried about 2,400 um of wire and 0.53 pF in route_16,
+and its loads saw up to 0.90 ns of slew, while ``ring_clk``'s repeated top nets, at most
+about 1,100 um from driver to load, kept within the limit. Each of ``clk``'s level-3
+nets therefore takes one repeater, and each of ``ring_clk``'s keeps one; at 1,100 um
+``ring_clk``'s would take a second and its latest register would come about 0.2 ns
+later. The frame-store port branch takes none.
 
 Equal levels do not give equal delays, because the branches differ in wire and load, so
 the flow then balances each tree by delay at ss. Every register aims at the arrival of

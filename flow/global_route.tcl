@@ -85,15 +85,18 @@ proc repair_routed {round} {
   global_route -end_incremental -congestion_report_file $::reports/groute_incremental_congestion_$round.rpt
 }
 
-# Repair antennas with jumpers and diodes, the SRAM inputs too, whose run-time LEF gives each an antenna gate area.
-# Diodes beside the SRAM pins stand on the row strips inside the halos. The port nets are opened for the repair and
-# kept again after it, so that their buffers stay.
+# Repair antennas with diodes, the SRAM inputs too, whose run-time LEF gives each an antenna gate area. Diodes beside
+# the SRAM pins stand on the row strips inside the halos. The port nets are opened for the repair and kept again after
+# it, so that their buffers stay. Jumpers are left out: in groute_25 the repair put in 720 jumpers and its check then
+# read 2 nets, while the routed wires of route_16 broke the rule on 169, because the detailed router only weighs a
+# jumper's guide as a cost and may take the span on the lower layer again. A diode stands beside its gate whatever
+# route the detailed router takes.
 proc repair_routed_antennas {} {
   set kept_nets [lmap net [[ord::get_db_block] getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
   foreach net $kept_nets {
     $net setDoNotTouch 0
   }
-  repair_antennas $::diode_cell -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin
+  repair_antennas $::diode_cell -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin -diode_only
   foreach net $kept_nets {
     $net setDoNotTouch 1
   }

@@ -22,9 +22,12 @@ set clock_levels {
   {{1 sky130_fd_sc_hd__clkdlybuf4s15_1 3 sky130_fd_sc_hd__clkbuf_8 8 sky130_fd_sc_hd__clkbuf_16} 400}
   {{6 sky130_fd_sc_hd__clkbuf_16} 700}
 }
-# Repeat a tree level whose longest net passes 1,800 um. clk's longest top net, 1,545 um, kept within the slew limit
-# at ss, and ring_clk's, 2,189 um, did not. Repeating clk as well added about 0.3 ns to the frame-store port registers.
-set clock_repeat_length 1800
+# Repeat a tree level whose longest net passes 1,200 um from its driver to its farthest load. Unrepeated, clk's
+# longest top net, 1,545 um, left up to 0.903 ns of slew at ss at its loads on the extracted wires of route_16
+# (signoff_route16), against the 0.75 ns limit, while ring_clk's repeated top nets, at most about 1,100 um, kept
+# within it. At 1,100 um ring_clk's top nets took a second repeater each and its latest register came 0.21 ns later
+# (cts_23); at 1,200 um clk's top nets get one repeater each and ring_clk's keep one.
+set clock_repeat_length 1200
 set clock_skew_limit 0.6
 set port_latency_limit 2.5
 

@@ -1,0 +1,69 @@
+Run route_17: repeated clk top nets and diode-only antenna repair
+================================================================
+
+``make route BUILD_DIR=build/r17 NUM_THREADS=12``, with synthesis, the floorplan, the
+power grid and placement taken over from ``build/r16`` (2920e8f), whose inputs had not
+changed; the stamps of those stages matched. Two changes against ``route_16``:
+
+* The clock tree repeats a level whose longest net passes 1,200 um (1,800 um before), so
+  every ``clk`` level-3 net takes one repeater (DR42).
+* Global routing repairs antennas with diodes alone, without jumpers (DR43).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time (12 threads)
+     - result
+   * - clock tree at a repeat length of 1,100 um (``cts_23``, trial)
+     - 518 s
+     - 11 repeaters: one on each of ``clk``'s seven level-3 nets and two on each of
+       ``ring_clk``'s two; ``clk``'s latest register 3.470 ns at ss and ``ring_clk``'s
+       3.273 ns (3.244 and 3.061 ns in ``cts_22``); setup +0.015 ns at ss
+   * - global route after ``cts_23`` (``groute_26``, trial, still with jumpers)
+     - 673 s
+     - setup +0.118 ns at ss, hold +0.456 ns at ss and +0.101 ns at ff; stopped in the
+       trunk route, since the length was set again
+   * - clock tree at 1,200 um (``cts_24``)
+     - 685 s
+     - 9 repeaters: one on each of ``clk``'s seven level-3 nets and one on each of
+       ``ring_clk``'s two; ``clk``'s latest register 3.470 ns, ``ring_clk``'s 3.061 ns;
+       setup +0.015 ns at ss, hold +0.488 ns at ss and +0.100 ns at ff
+   * - global route (``groute_27``)
+     - 745 s
+     - setup +0.043 ns at ss and +2.696 ns at ff, hold +0.415 and +0.074 ns; no pin
+       over the slew limit, 4 SRAM data outputs at their capacitance limit (slack
+       -0.00); 3,762 diodes in the antenna rounds (3,280 diodes and 720 jumpers in
+       ``groute_25``), 2 nets on the global router's check
+
+ECO routing trials on route_16
+------------------------------
+
+The ECO stage's first antenna round on ``route_16`` (``eco_16``) put 505 diodes on 335
+nets and the detailed router reported 8,623 violations after its first iteration. Three
+trials on ``build/r16/6_route.odb`` (8 and 7 threads) looked for the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what changed before the detailed router
+     - violations after iteration 0
+   * - ``ctl``
+     - nothing
+     - 0 (372 s with the router's setup)
+   * - ``keep``
+     - the 505 diodes, the 335 nets' wires kept, incremental global route
+     - 8,623, then 2,988; DRT-1231 at ``u_current_1`` ``din0[30]`` in the third
+       iteration, as in ``eco_16``
+   * - ``keep2``
+     - the 505 diodes, the wires kept, no incremental global route
+     - 8,465
+
+Keeping the wires changes nothing: the detailed router routes each net with a new pin
+whole again, and 335 long nets rerouted through a fully routed design give thousands of
+shorts at first. The antenna repair therefore has to leave the route stage few nets to
+mend, which is what DR43 aims at.
