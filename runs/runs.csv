@@ -176,5 +176,6 @@ eco_16,first ECO round on route_16 (antennas only; 505 diodes on 335 nets; 8623 
 ci_545b91d,CI on a clean checkout (pass; 5 threads; beside the ECO stage for its first 25 minutes; 32 min 49 s),,,,,,,,,545b91d,ci.rst
 cts_23,clock tree trial at a repeat length of 1100 um (12 threads; 518 s; 11 repeaters; ring_clk took two on each top net and its latest register came 0.21 ns later),0.015,0.000,0.100,,,565004,51618,,uncommitted flow on e20d595,route17.rst
 groute_26,global route trial after cts_23 with jumpers (12 threads; 673 s; stopped in the trunk route),0.118,0.000,0.101,0,,584592,55365,,uncommitted flow on e20d595,route17.rst
-cts_24,clock tree at a repeat length of 1200 um (12 threads; 685 s; 9 repeaters; clk latest register 3.470 ns and ring_clk 3.061 ns at ss),0.015,0.000,0.100,,,564973,51617,,route_17 flow,route17.rst
-groute_27,global route with diode-only antenna repair (12 threads; 745 s; 3762 diodes; no slew pin; 4 SRAM outputs at their capacitance limit; 2 antenna nets),0.043,0.000,0.074,0,,586161,55933,,route_17 flow,route17.rst
+cts_24,clock tree at a repeat length of 1200 um (12 threads; 685 s; 9 repeaters; clk latest register 3.470 ns and ring_clk 3.061 ns at ss),0.015,0.000,0.100,,,564973,51617,,ed3b406,route17.rst
+groute_27,global route with diode-only antenna repair (12 threads; 745 s; 3762 diodes; no slew pin; 4 SRAM outputs at their capacitance limit; 2 antenna nets),0.043,0.000,0.074,0,,586161,55933,,ed3b406,route17.rst
+ci_ed3b406,CI on a clean checkout (pass; 3 threads; beside the route stage of route_17; 35 min 51 s),,,,,,,,,ed3b406,ci.rst
