@@ -30,33 +30,41 @@ proc extract_corners {db name} {
 }
 
 # Strengthen the tree cells whose register, gate or macro clock pins are slower than the limit at ss on the
-# extracted wires. The tree stage judged them on estimated parasitics, which read the clock nets lighter than the
-# routed wires.
+# extracted wires, a master at a time, until none is or none has a stronger master; the timer reads the new master
+# on the same extracted wires. The tree stage judged these pins on estimated parasitics, and global routing's
+# legalization then moved registers of 12 leaf nets 30 to 95 um (DR44), where a clkbuf_2 of 7 loads read 0.479 ns,
+# more than one master step can mend. Return the number of cells strengthened.
 proc strengthen_clock_cells {} {
-  set strengthened {}
-  foreach port $::clock_ports {
-    foreach inst [dict get [clock_tree $port] order] {
-      set slow 0
-      foreach pin [[[output_pin $inst] getNet] getITerms] {
-        if {![$pin isInputSignal] || [clock_tree_input [$pin getInst]] eq "A"} continue
-        if {[get_property [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max] > $::clock_pin_slew} {
-          set slow 1
-          break
+  set strengthened [dict create]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set count 0
+    foreach port $::clock_ports {
+      foreach inst [dict get [clock_tree $port] order] {
+        set slow 0
+        foreach pin [[[output_pin $inst] getNet] getITerms] {
+          if {![$pin isInputSignal] || [clock_tree_input [$pin getInst]] eq "A"} continue
+          if {[get_property [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max] > $::clock_pin_slew} {
+            set slow 1
+            break
+          }
         }
-      }
-      if {!$slow} continue
-      foreach family $::clock_weak_families {
-        set index [lsearch -exact $family [[$inst getMaster] getName]]
-        if {$index > 0} {
-          $inst setPlacementStatus PLACED
-          $inst swapMaster [[ord::get_db] findMaster [lindex $family $index-1]]
-          lappend strengthened [$inst getName]
-          break
+        if {!$slow} continue
+        foreach family $::clock_weak_families {
+          set index [lsearch -exact $family [[$inst getMaster] getName]]
+          if {$index > 0} {
+            $inst setPlacementStatus PLACED
+            $inst swapMaster [[ord::get_db] findMaster [lindex $family $index-1]]
+            dict set strengthened [$inst getName] 1
+            incr count
+            break
+          }
         }
       }
     }
+    puts "eco: clock cells, pass [expr {$pass + 1}]: $count strengthened"
+    if {!$count} break
   }
-  return [llength $strengthened]
+  return [dict size $strengthened]
 }
 
 # Name the pins of each signal net

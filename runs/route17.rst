@@ -67,3 +67,17 @@ Keeping the wires changes nothing: the detailed router routes each net with a ne
 whole again, and 335 long nets rerouted through a fully routed design give thousands of
 shorts at first. The antenna repair therefore has to leave the route stage few nets to
 mend, which is what DR43 aims at.
+
+Clock cell strengthening on route_16's extraction
+-------------------------------------------------
+
+The ECO stage's timing rounds strengthened each slow tree cell by one master step a
+round. A trial of the new pass loop (``strengthen`` in ``build/trials``, 3 threads) on
+``route_16``'s route database with the ECO stage's first extraction: 812 register, gate
+and macro clock pins over 0.21 ns at ss before, 53 cells strengthened in two passes (the
+third found none), 340 pins over after. Those left are behind masters with no stronger
+step: 57 pins on 13 clkbuf_16 nets, among them the unrepeated level-3 ``clk`` nets of
+DR42 (worst 0.894 ns on ``clk_level_3_0``), 10 SRAM clock pins behind
+clkdlybuf4s15_1 delay cells (worst 0.470 ns), and 273 pins behind 29 sdlclkp_4 clock
+gates (worst 0.242 ns at ss, within 150 ps at tt at the measured ss/tt ratio of 1.51 or
+more). The 12 ``u_fs_port`` leaf nets of DR44 are among the strengthened cells.
