@@ -79,5 +79,6 @@ third found none), 340 pins over after. Those left are behind masters with no st
 step: 57 pins on 13 clkbuf_16 nets, among them the unrepeated level-3 ``clk`` nets of
 DR42 (worst 0.894 ns on ``clk_level_3_0``), 10 SRAM clock pins behind
 clkdlybuf4s15_1 delay cells (worst 0.470 ns), and 273 pins behind 29 sdlclkp_4 clock
-gates (worst 0.242 ns at ss, within 150 ps at tt at the measured ss/tt ratio of 1.51 or
-more). The 12 ``u_fs_port`` leaf nets of DR44 are among the strengthened cells.
+gates (worst 0.242 ns at ss; in ``signoff_route16`` none of the pins over 150 ps at tt
+was a gated register's). No pin behind a leaf buffer stays over 0.21 ns, so the 12
+``u_fs_port`` leaf nets of DR44 are mended on these wires.
