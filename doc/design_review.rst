@@ -438,8 +438,11 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        length and the text were set from these.
      - ``cts_24``: 9 repeaters, ``clk``'s latest register 3.470 ns at ss (3.244 ns in
        ``cts_22``), ``ring_clk``'s 3.061 ns as before; ``groute_27``: setup +0.043 ns
-       at ss and hold +0.074 ns at ff, no slew pin; the extraction of ``route_17``
-       and its clock report (``runs/route17.rst``)
+       at ss and hold +0.074 ns at ff, no slew pin; ``route_17``'s extraction: no
+       clock pin over the slew limit (4 data pins left, against 12); its clock report:
+       skew 0.607 ns on clk at ss, over the 0.6 ns limit (0.496 ns in ``route_16``),
+       0.223 ns at ff, and the frame-store port registers at 1.995 to 2.122 ns, so the
+       skew check stays open (``runs/route17.rst``)
    * - DR43
      - Global routing's antenna repair put in 720 jumpers in ``groute_25`` and its check
        then read 2 nets, while the routed wires of ``route_16`` broke the rule on 169
@@ -449,7 +452,9 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
      - Global routing repairs antennas with diodes alone, which stand beside their gates
        whatever route the detailed router takes.
      - ``groute_27``: 3,762 diodes (3,280 and 720 jumpers in ``groute_25``) and 2 nets
-       on the global router's check; the antenna nets of ``route_17``
+       on the global router's check; ``route_17``: 134 antenna nets after detailed
+       routing (169 in ``route_16``), only 12 of them with a diode, so the check still
+       misses most of the nets that the routed wires break, and the cause stays open
        (``runs/route17.rst``)
    * - DR44
      - Clock pins slowed after the tree stage. All 96 register clock pins over 150 ps at

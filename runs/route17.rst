@@ -1,5 +1,5 @@
 Run route_17: repeated clk top nets and diode-only antenna repair
-================================================================
+=================================================================
 
 ``make route BUILD_DIR=build/r17 NUM_THREADS=12``, with synthesis, the floorplan, the
 power grid and placement taken over from ``build/r16`` (2920e8f), whose inputs had not
@@ -38,6 +38,26 @@ Stages
        over the slew limit, 4 SRAM data outputs at their capacitance limit (slack
        -0.00); 3,762 diodes in the antenna rounds (3,280 diodes and 720 jumpers in
        ``groute_25``), 2 nets on the global router's check
+   * - trunk route (``route_trunks_17``)
+     - 286 s
+     - 267 of 2,055 clock nets routed alone on met3 and met4, 6 router markers
+   * - detailed route (``route_17``)
+     - 11,563 s (193 min; CI ran beside it on 3 threads for its last 36 minutes)
+     - 68,763 violations after iteration 0 (71,295 in ``route_16``), 13 after
+       iteration 27, 1 after the 30 iterations (a met1 short between ``_23071_`` and
+       ``_23072_`` at (236.2, 836.8) um); 134 antenna nets (169 in ``route_16``)
+
+On the extraction of the route stage's database (the ECO stage's first extraction):
+setup +0.042 ns at ss, hold +0.077 ns, 4 pins over the slew limit and 1 over its
+capacitance limit (``route_16``: +0.069 ns, +0.092 ns, 12 and 1). No clock pin is among
+the slew pins: the 4 are the two ends of two data nets (worst 0.88 ns at
+``_40197_/Y``), and the capacitance pin is ``u_field_1`` ``dout0[8]``.
+
+The antenna nets fell from 169 to 134, not to the 2 of the global router's check. Of
+their 176 violations 145 are on met3, 27 on met2 and 4 on met1, and only 12 of the 134
+nets carry a diode, so the global router's check did not see the rest on its own
+routes either; jumpers account for part of the gap at most. The cause of the check's
+miss is not found yet.
 
 ECO routing trials on route_16
 ------------------------------
@@ -82,3 +102,20 @@ clkdlybuf4s15_1 delay cells (worst 0.470 ns), and 273 pins behind 29 sdlclkp_4 c
 gates (worst 0.242 ns at ss; in ``signoff_route16`` none of the pins over 150 ps at tt
 was a gated register's). No pin behind a leaf buffer stays over 0.21 ns, so the 12
 ``u_fs_port`` leaf nets of DR44 are mended on these wires.
+
+Project checks on the route stage's database
+--------------------------------------------
+
+* ``make check-rules RULES_DB=build/r17/6_route.odb`` (``check_rules_route17``): rule a
+  255 (345 in ``route_16``), rule b 0, rule c 0. The pieces that remain are short met1
+  and met2 runs between delay cells and the clock gates that they feed on level-1 nets,
+  such as 4.28 um on met1 at ``clk_level_1_gate_21/A``.
+* ``make clock-report`` on ``6_route.odb`` with the ECO stage's first extraction
+  (``clock_report_route17``): FAIL. Skew on register clock pins at ss 0.607 ns on clk,
+  over the 0.6 ns limit (0.496 ns in ``route_16``), from 3.090 ns at
+  ``u_mem_band.u_band_0.macro_write_data[12]`` to 3.697 ns at
+  ``u_sad_array.group_sum[4]``; 0.355 ns on ring_clk (0.425 ns). At ff 0.223 and
+  0.139 ns. The frame-store port registers 1.995 to 2.122 ns at ss, within 2.5 ns; the
+  SRAM clock pins 2.790 to 3.118 ns. The repeaters moved clk's latest register from
+  3.244 to 3.470 ns on the tree stage's estimate, and the routed spread grew by
+  0.111 ns.

@@ -179,3 +179,8 @@ groute_26,global route trial after cts_23 with jumpers (12 threads; 673 s; stopp
 cts_24,clock tree at a repeat length of 1200 um (12 threads; 685 s; 9 repeaters; clk latest register 3.470 ns and ring_clk 3.061 ns at ss),0.015,0.000,0.100,,,564973,51617,,ed3b406,route17.rst
 groute_27,global route with diode-only antenna repair (12 threads; 745 s; 3762 diodes; no slew pin; 4 SRAM outputs at their capacitance limit; 2 antenna nets),0.043,0.000,0.074,0,,586161,55933,,ed3b406,route17.rst
 ci_ed3b406,CI on a clean checkout (pass; 3 threads; beside the route stage of route_17; 35 min 51 s),,,,,,,,,ed3b406,ci.rst
+route_trunks_17,trunk route stage (267 clock nets alone on met3 and met4; 12 threads; 286 s; 6 markers),,,,,6,,,,ed3b406,route17.rst
+route_17,route stage (12 threads; 193 min beside CI for its last 36 min; 30 iterations; 1 marker; 134 antenna nets; extracted setup +0.042 ns and hold +0.077 ns; 4 slew pins on two data nets; 1 capacitance pin),0.042,,0.077,,1,586161,55933,,ed3b406,route17.rst
+check_rules_route17,rule check on route_17 (rule a 255; rule b 0; rule c 0),,,,,,,,,17e15c1,route17.rst
+clock_report_route17,clock report on route_17 with the ECO stage's first extraction (clk 0.607 ns over the 0.6 ns limit and ring_clk 0.355 ns at ss; 0.223 and 0.139 ns at ff; port registers 1.995 to 2.122 ns; fail),,,,,,,,,17e15c1,route17.rst
+ci_17e15c1,CI on a clean checkout (pass; 3 threads; beside the route stage of route_17; 36 min 19 s),,,,,,,,,17e15c1,ci.rst

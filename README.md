@@ -24,25 +24,22 @@ The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/speci
 After the freeze, an RTL change needs a reason from a report, a review or a failing test.
 The RTL passes its testbench.
 
-The latest run, `make route BUILD_DIR=build/r16` at 2920e8f (`runs/signoff_route16.rst`),
-shaped the SRAM input nets at placement (`runs/sram_pins.rst`), repaired slew to a 20%
-margin at global routing (`runs/slew_estimate.rst`), routed the clock trunks alone on
-met3 and met4 first, and routed the design to 0 router markers in 158 minutes on 12
-threads (`route_16`). The sign-off command ran on the route stage's database as it
-stands, filled (`signoff_route16`). Setup and hold are met at every corner, and DRC,
-LVS, routing, IR drop, power, equivalence, crossings, the grid, the bench and the bench
-on the final netlist pass. It leaves 169 antenna nets, none at an SRAM pin (246 in
-`route_15`, 46 at SRAM pins), 12 slew pins and 1 capacitance pin at ss (580 and 1), 10 of
-the slew pins on one level-3 clock net that the tree leaves unrepeated, and clock pin
-slew at tt on 96 pins. The views are missing, so the rebuilt check cannot pass. The
-clock report passes at both corners (0.496 ns on clk at ss), and the rule check reads
-rule a 345, rule b 0 and rule c 0. The ECO stage's first antenna round placed 505 diodes
-on 335 nets, and the router read 8,623 violations after its first iteration and 2,988
-after its second (75,442 and 52,005 in `eco_15`), then stopped on DRT-1231 at an SRAM pin
-(`eco_16`). The stage now takes the wires off a net that the router names so and routes
-again: on its restart the router started over in the same session (11,611 violations
-after iteration 0, 4,901 after iteration 2), and the stage was stopped there, before it
-finished a round.
+The latest run, `make route BUILD_DIR=build/r17` at ed3b406 (`runs/route17.rst`), took
+synthesis to placement over from `route_16` and ran the tree, global routing and the
+route anew with two changes: every level-3 net of `clk` now takes a repeater (DR42), and
+global routing repairs antennas with diodes alone (DR43). It routed to 1 router marker
+in 193 minutes on 12 threads (`route_17`). On the extraction of the route stage's
+database setup is +0.042 ns and hold +0.077 ns at ss; 4 data pins are over the slew limit
+and none on a clock net (12 in `route_16`, 10 on the unrepeated level-3 net), and 1 SRAM
+output is over its capacitance limit. 134 nets break the antenna rule (169 in
+`route_16`), although global routing's check read 2. The rule check reads rule a 255,
+rule b 0 and rule c 0. The clock report fails by 7 ps: skew on clk is 0.607 ns at ss
+(0.496 ns in `route_16`) and 0.223 ns at ff. The ECO stage then started on `route_17`,
+its timing rounds now strengthening slow clock cells in passes (DR44); its first antenna
+round placed 381 diodes on 289 nets, and it had not finished at the last record. The
+last sign-off run is still `signoff_route16` at 2920e8f (`runs/signoff_route16.rst`):
+setup and hold met, 25 checks passing, and antennas, slew and capacitance, clock pin
+slew at tt and the views open.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -59,15 +56,15 @@ figure. The table gives each target with the latest figure and the run that made
 | utilization at the start of placement | 45% | 45.2% (cells over the core less the SRAMs and their halos, strips included) | `place_10`, 45b67ae | closed |
 | early sign-off on the placed database (sdc, constrained, exceptions, taps) | no failure | SIGNOFF PARTIAL, no failure | `ci_948e48b`, 948e48b | closed |
 | scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `make signoff` chain at 7bf0495 on `place_15` | closed |
-| setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | -0.007 ns, TNS -0.042 ns; global routing repairs it | `cts_22`, 2920e8f | open before routing, closed after it |
-| hold after the clock tree, ss and ff | 0 ns or better | +0.475 ns and +0.101 ns | `cts_22`, 2920e8f | closed before routing |
-| clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.961 to 2.095 ns (extracted parasitics) | `clock_report_route16`, 2920e8f on `route_16` | closed |
-| skew | 0.6 ns | 0.496 ns (clk) and 0.425 ns (ring_clk) at ss, 0.188 and 0.139 ns at ff (extracted parasitics, register clock pins, no derates) | `clock_report_route16`, 2920e8f on `route_16` | closed on the route stage's database |
+| setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | +0.015 ns | `cts_24`, ed3b406 | closed |
+| hold after the clock tree, ss and ff | 0 ns or better | +0.488 ns and +0.100 ns | `cts_24`, ed3b406 | closed before routing |
+| clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.995 to 2.122 ns (extracted parasitics) | `clock_report_route17`, ed3b406 on `route_17` | closed |
+| skew | 0.6 ns | 0.607 ns (clk) and 0.355 ns (ring_clk) at ss, 0.223 and 0.139 ns at ff (extracted parasitics, register clock pins, no derates) | `clock_report_route17`, ed3b406 on `route_17` | open: clk at ss, 7 ps over, since the level-3 repeaters (0.496 ns in `route_16`) |
 | port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | clock pin slew 289.56 ps at tt on 96 of 9,684 pins | `signoff_route16`, 2920e8f | open |
-| global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_25`, 2920e8f | closed |
-| setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.142 ns and +2.740 ns; hold +0.490 ns and +0.101 ns; 26 slew pins on the estimate | `groute_25`, 2920e8f | setup short of its margin; hold closed |
-| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses nets that detailed routing then breaks (`runs/sram_pins.rst`) | `groute_25`, 2920e8f | open |
-| detailed routing violations | 0 | 0 after 22 iterations in 158 minutes | `route_16`, 2920e8f | closed |
+| global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_27`, ed3b406 | closed |
+| setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.043 ns and +2.696 ns; hold +0.415 ns and +0.074 ns; no slew pin on the estimate | `groute_27`, ed3b406 | setup short of its margin; hold closed |
+| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, DR43) | `groute_27`, ed3b406 | open |
+| detailed routing violations | 0 | 1 (a met1 short) after 30 iterations in 193 minutes | `route_17`, ed3b406 | open; 0 in `route_16` |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup +0.063 ns and hold +0.091 ns, the worst of every mode and corner; DRC 0, LVS clean; 169 antenna nets; 12 slew pins and 1 capacitance pin at ss; rule a 345, rule b 0, rule c 0; IR drop 0.046%, power 134.1 mW | `signoff_route16` and `check_rules_route16`, 2920e8f | open: antennas, slew, capacitance, rule a |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
@@ -119,23 +116,30 @@ rebuild, and a copy made by every `make views` would always match.
 
 ## Open items
 
-- Antennas. The route stage leaves 169 nets that break the antenna rule, none at an SRAM
-  pin, where the global router's check read 2; that check misses nets that the routed
-  wires break (`runs/sram_pins.rst`). The ECO stage mends them by diodes alone, with
-  every other cell locked: its first round (505 diodes) cost the router 8,623 violations
-  after one iteration, then stopped on DRT-1231 at an SRAM pin (`eco_16`). After the retry
-  that now follows DRT-1231 the router started over (4,901 violations after three
-  iterations); the stage was stopped there, and no round has finished yet.
-- Slew. 10 of the 12 slew pins at ss are on the level-3 clk net of about 1,550 um, which
-  the tree repeats only past 1,800 um (0.90 ns at its loads). Shortening the repeat length
-  is a change to the clock structure and needs its own review and a new run from the tree
-  stage. One SRAM read-data pin is 1.1 fF over its capacitance limit.
-- Clock pin slew at tt: 96 pins over 150 ps, worst at the frame-store port registers,
-  which the ECO's timing rounds have not yet reached.
-- Rule a: 345 short met1 and met2 pieces at tree-cell pins on level-1 clock nets, with the
-  trunks routed alone first (1,195 before).
+- Antennas. The route stage of `route_17` leaves 134 nets that break the antenna rule
+  (169 in `route_16`), only 12 of them with a diode, where the global router's check read
+  2. Diodes alone at global routing (DR43) removed part of the gap; why that check misses
+  most of these nets is not yet known. The ECO stage mends them by diodes, with every
+  other cell locked; the detailed router then routes each changed net whole again, so a
+  round of about 300 nets costs it thousands of violations at first (`runs/route17.rst`).
+  Its first round on `route_17` (381 diodes on 289 nets) had not finished at the last
+  record.
+- Slew and capacitance. On `route_17`'s extraction, 4 data pins at ss (worst 0.88 ns) and
+  one SRAM read-data pin; the ECO stage's timing round repairs them and has not run on
+  `route_17`.
+- Clock skew. The level-3 repeaters of DR42 moved clk's skew at ss to 0.607 ns, 7 ps over
+  the 0.6 ns limit of the clock report (`clock_report_route17`).
+- Clock pin slew at tt: 96 pins over 150 ps in `signoff_route16`, all on 12 leaf nets
+  whose registers global routing's legalization moved after the tree stage (DR44). The
+  ECO stage's timing round now strengthens such cells in passes; it has not run on a
+  routed database yet. The 10 SRAM clock pins read 0.184 to 0.288 ns at tt behind delay
+  cells with no stronger master; the sign-off count covers register clock pins only.
+- Router markers: 1 met1 short left by `route_17`'s 30 iterations.
+- Rule a: 255 short met1 and met2 pieces between delay cells and the clock gates that
+  they feed on level-1 clock nets (`route_17`; 345 in `route_16`).
 - The views are not committed, since no whole `make signoff` has reached them.
-- Run time. The route stage took 158 minutes on 12 threads on this machine.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) and 32 min 49 s on 5 threads (`ci_545b91d`) on the machine of `route_15` and `route_16`, over its 20-minute aim.
+- Run time. The route stage took 158 minutes on 12 threads on this machine in `route_16`
+  and 193 minutes in `route_17`, with CI beside it for its last 36.
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s on 3 threads beside a route (`ci_17e15c1`) on the machine of `route_15` to `route_17`, over its 20-minute aim.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
