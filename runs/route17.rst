@@ -119,3 +119,15 @@ Project checks on the route stage's database
   SRAM clock pins 2.790 to 3.118 ns. The repeaters moved clk's latest register from
   3.244 to 3.470 ns on the tree stage's estimate, and the routed spread grew by
   0.111 ns.
+
+ECO stage on route_17 (eco_17)
+------------------------------
+
+``make signoff BUILD_DIR=build/r17 NUM_THREADS=12 SIGNOFF_THREADS=12`` started the ECO
+stage on ``route_17``'s database at ed3b406's flow with the clock-cell passes of
+d767d95. Its first round found 134 antenna nets on the extraction and repaired them
+alone: 381 diodes on 289 nets, every other cell locked. The detailed router then
+reported, after each iteration, 6,433, 2,427, 1,911, 1,273, 863, 760, 664, 602, 528 and
+502 violations, at about 4 to 5 minutes an iteration after the first. No DRT-1231 came
+up. The stage had not finished its first round when this record was made, and the
+session's end stops it; no timing round has run.

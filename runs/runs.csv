@@ -184,3 +184,5 @@ route_17,route stage (12 threads; 193 min beside CI for its last 36 min; 30 iter
 check_rules_route17,rule check on route_17 (rule a 255; rule b 0; rule c 0),,,,,,,,,17e15c1,route17.rst
 clock_report_route17,clock report on route_17 with the ECO stage's first extraction (clk 0.607 ns over the 0.6 ns limit and ring_clk 0.355 ns at ss; 0.223 and 0.139 ns at ff; port registers 1.995 to 2.122 ns; fail),,,,,,,,,17e15c1,route17.rst
 ci_17e15c1,CI on a clean checkout (pass; 3 threads; beside the route stage of route_17; 36 min 19 s),,,,,,,,,17e15c1,ci.rst
+eco_17,ECO stage on route_17 (first round antennas only; 381 diodes on 289 nets; 6433 violations after iteration 0 and 502 after iteration 9; unfinished at the record),,,,,502,,,,d767d95,route17.rst
+ci_108f397,CI on a clean checkout (pass; 3 threads; beside the ECO stage of route_17; 36 min 0 s),,,,,,,,,108f397,ci.rst

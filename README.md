@@ -36,7 +36,8 @@ output is over its capacitance limit. 134 nets break the antenna rule (169 in
 rule b 0 and rule c 0. The clock report fails by 7 ps: skew on clk is 0.607 ns at ss
 (0.496 ns in `route_16`) and 0.223 ns at ff. The ECO stage then started on `route_17`,
 its timing rounds now strengthening slow clock cells in passes (DR44); its first antenna
-round placed 381 diodes on 289 nets, and it had not finished at the last record. The
+round placed 381 diodes on 289 nets, and the router was at 502 violations after ten
+iterations when this was recorded (`eco_17`). The
 last sign-off run is still `signoff_route16` at 2920e8f (`runs/signoff_route16.rst`):
 setup and hold met, 25 checks passing, and antennas, slew and capacitance, clock pin
 slew at tt and the views open.
@@ -122,8 +123,8 @@ rebuild, and a copy made by every `make views` would always match.
   most of these nets is not yet known. The ECO stage mends them by diodes, with every
   other cell locked; the detailed router then routes each changed net whole again, so a
   round of about 300 nets costs it thousands of violations at first (`runs/route17.rst`).
-  Its first round on `route_17` (381 diodes on 289 nets) had not finished at the last
-  record.
+  Its first round on `route_17` (381 diodes on 289 nets) stood at 502 router violations
+  after ten iterations when this was recorded (`eco_17`).
 - Slew and capacitance. On `route_17`'s extraction, 4 data pins at ss (worst 0.88 ns) and
   one SRAM read-data pin; the ECO stage's timing round repairs them and has not run on
   `route_17`.
@@ -140,6 +141,6 @@ rebuild, and a copy made by every `make views` would always match.
 - The views are not committed, since no whole `make signoff` has reached them.
 - Run time. The route stage took 158 minutes on 12 threads on this machine in `route_16`
   and 193 minutes in `route_17`, with CI beside it for its last 36.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s on 3 threads beside a route (`ci_17e15c1`) on the machine of `route_15` to `route_17`, over its 20-minute aim.
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
