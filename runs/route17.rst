@@ -131,3 +131,11 @@ reported, after each iteration, 6,433, 2,427, 1,911, 1,273, 863, 760, 664, 602, 
 502 violations, at about 4 to 5 minutes an iteration after the first. No DRT-1231 came
 up. The stage had not finished its first round when this record was made, and the
 session's end stops it; no timing round has run.
+
+Layout
+------
+
+``runs/route17.png`` is ``route_17``'s route stage database, drawn by
+``python3 scripts/layout_picture.py build/r17/6_route.odb build/r17/rules/rules.json
+runs/route17.png``. It is unfilled, since the fill stage has not run on ``route_17``; the
+README's picture stays that of ``route_16``'s filled database.

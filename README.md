@@ -66,7 +66,7 @@ figure. The table gives each target with the latest figure and the run that made
 | setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.043 ns and +2.696 ns; hold +0.415 ns and +0.074 ns; no slew pin on the estimate | `groute_27`, ed3b406 | setup short of its margin; hold closed |
 | antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, DR43) | `groute_27`, ed3b406 | open |
 | detailed routing violations | 0 | 1 (a met1 short) after 30 iterations in 193 minutes | `route_17`, ed3b406 | open; 0 in `route_16` |
-| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | setup +0.063 ns and hold +0.091 ns, the worst of every mode and corner; DRC 0, LVS clean; 169 antenna nets; 12 slew pins and 1 capacitance pin at ss; rule a 345, rule b 0, rule c 0; IR drop 0.046%, power 134.1 mW | `signoff_route16` and `check_rules_route16`, 2920e8f | open: antennas, slew, capacitance, rule a |
+| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_16`: setup +0.063 ns and hold +0.091 ns, the worst of every mode and corner; DRC 0, LVS clean; IR drop 0.046%, power 134.1 mW. Route stage of `route_17`, not yet signed off: extracted setup +0.042 ns and hold +0.077 ns at ss; 134 antenna nets; 4 slew pins and 1 capacitance pin at ss; 1 router marker; rule a 255, rule b 0, rule c 0 | `signoff_route16`, 2920e8f; `route_17` and `check_rules_route17`, ed3b406 | open: antennas, slew, capacitance, router marker, rule a |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
 ## Building and testing
