@@ -186,3 +186,4 @@ clock_report_route17,clock report on route_17 with the ECO stage's first extract
 ci_17e15c1,CI on a clean checkout (pass; 3 threads; beside the route stage of route_17; 36 min 19 s),,,,,,,,,17e15c1,ci.rst
 eco_17,ECO stage on route_17 (first round antennas only; 381 diodes on 289 nets; 6433 violations after iteration 0 and 502 after iteration 9; unfinished at the record),,,,,502,,,,d767d95,route17.rst
 ci_108f397,CI on a clean checkout (pass; 3 threads; beside the ECO stage of route_17; 36 min 0 s),,,,,,,,,108f397,ci.rst
+ci_c7a88d1,CI on a clean checkout (pass; 3 threads; beside the ECO stage of route_17; 32 min 9 s),,,,,,,,,c7a88d1,ci.rst
