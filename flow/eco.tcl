@@ -286,7 +286,7 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   puts "eco: round $round: $stray clock trunks with met1 or met2 pieces over $trunk_stray_limit um"
 
   # Take the wires off the changed trunks now, and list the other changed nets, whose wires the route's first pass
-  # takes off after it has routed the trunks (see below).
+  # takes off (see below).
   set later [open $build/eco/round${round}_later.txt w]
   dict for {name net} $changed {
     if {[dict exists $trunks $name]} {
@@ -302,8 +302,8 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   puts "eco: round $round ([expr {$antenna_round ? "antennas" : "timing"}]) changed $cells cells ($diodes diodes, $strengthened clock cells strengthened) on [dict size $changed] nets"
 
   # Route the changed nets, each pass in a session of its own (see the top of this script). The first pass routes
-  # the changed trunks on the clock layers alone for three iterations, while the other changed nets keep their old
-  # wires, and then takes those wires off; the second routes on every layer for the route stage's number of
+  # the changed trunks on the clock layers alone for three iterations, with the wires taken off the other changed
+  # nets and their pins disconnected meanwhile; the second routes on every layer for the route stage's number of
   # iterations. After 20 iterations, eco_17 left 16 and 46 router violations in its first two rounds, before the
   # router's stubborn-tile iteration. With every changed net open in the first pass, 301 nets on met3 and met4 alone
   # stood at 20,676 violations 40% into the router's first iteration.

@@ -1,6 +1,6 @@
 # Detailed routing of one ECO round, in a session of its own: ECO_ROUTE_MODE=trunks routes the changed clock trunks
-# on the clock layers alone for three iterations and then takes the wires off the other changed nets, which
-# ECO_ROUTE_LATER lists; ECO_ROUTE_MODE=signals routes on every layer. ECO_ROUTE_IN and ECO_ROUTE_OUT name the
+# on the clock layers alone for three iterations, with the other changed nets, which ECO_ROUTE_LATER lists, taken off
+# and hidden; ECO_ROUTE_MODE=signals routes on every layer. ECO_ROUTE_IN and ECO_ROUTE_OUT name the
 # databases, ECO_ROUND the round.
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -62,19 +62,38 @@ proc take_off_later_wires {} {
 
 if {$mode eq "trunks"} {
   # Route the changed clock trunks, and any net that repair created, on the clock layers alone for the router's
-  # iterations 0 to 2 (-droute_end_iter 2), which leave routed nets as they stand; the other changed nets keep their old
-  # wires meanwhile, and the signal pass mends what is left on every layer. Clock trunks rerouted with the other nets
-  # on every layer took met1 and met2 (eco_17: 182 um of met1 on ring_clk_level_3_1_repeat_1_net, whose loads then
-  # read 0.89 ns of slew at ss). Hiding the other nets, as the route_trunks stage does, made the router crash on
-  # writing its access points back (signal 11 in dbITerm::setAccessPoint).
+  # iterations 0 to 2 (-droute_end_iter 2), which leave routed nets as they stand. The other changed nets lose their
+  # wires first and are hidden from the router by disconnecting their pins, and the signal pass routes them on every
+  # layer. Clock trunks rerouted with the other nets on every layer took met1 and met2 (eco_17: 182 um of met1 on
+  # ring_clk_level_3_1_repeat_1_net, whose loads then read 0.89 ns of slew at ss). Hiding the other nets as special
+  # nets made the router crash on writing its access points back (signal 11 in dbITerm::setAccessPoint). With their
+  # old wires kept, the router, held to met3 and met4, moved unchanged nets by the markers of those wires onto met3 and
+  # met4 too, and the pass stood at 17,161 violations after iteration 2 (runs/signoff_route17.rst).
   set trunks [clock_trunks $block]
   set open_trunks [lmap name [dict keys $trunks] {expr {[[dict get $trunks $name] getWire] eq "NULL" ? $name : [continue]}}]
   puts "eco: round $round: [llength $open_trunks] clock trunks to route on $clock_layers"
+  take_off_later_wires
+  set hidden {}
+  foreach name [split [string trim [read [open $::env(ECO_ROUTE_LATER)]]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach pin [$net getITerms] {
+      lappend hidden [list $pin $net $kept]
+      $pin disconnect
+    }
+  }
+  puts "eco: round $round: [llength $hidden] pins of the other changed nets hidden from the trunk pass"
   if {[llength $open_trunks]} {
     set_routing_layers -signal $clock_layers
     route_with_retry $reports/eco_trunks_drc_$round.rpt 2
   }
-  take_off_later_wires
+  foreach entry $hidden {
+    lassign $entry pin net kept
+    $pin connect $net
+    $net setDoNotTouch $kept
+  }
 } elseif {$mode eq "signals"} {
   take_off_later_wires
   set_routing_layers -signal $signal_layers
