@@ -41,7 +41,11 @@ foreach line [split [string trim [read [open $build/route_probe_diodes.txt]]] "\
   if {[llength $pins] != 1} {
     error "route: $master has [llength $pins] signal pins, not one"
   }
+  # Port nets are kept from repair (the tree stage); open one for the connection and keep it again.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [lindex $pins 0] connect $net
+  $net setDoNotTouch $kept
   incr placed
 }
 puts "route: $placed probe diodes placed, [llength $left_out] left out on routed nets ([lsort -unique $left_out])"
