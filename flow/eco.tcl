@@ -113,6 +113,118 @@ proc strengthen_clock_cells {} {
   return [dict size $strengthened]
 }
 
+# The registers that the clock report keeps apart from the skew, as it finds them: the frame-store port registers,
+# clocked early on purpose, which drive an fs_* output or which an fs_* input reaches.
+proc port_registers {} {
+  set registers [dict create]
+  foreach pin [concat \
+    [get_fanin -to [get_ports -quiet $::clock_early_ports -filter "direction == output"] -flat -startpoints_only] \
+    [get_fanout -from [get_ports -quiet $::clock_early_ports -filter "direction == input"] -flat -endpoints_only]] {
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+    dict set registers [get_full_name $cell] 1
+  }
+  return $registers
+}
+
+# Return the latency at ss of each register clock pin of a clock that the skew counts, as pairs of latency and pin,
+# without the SRAMs and the port registers. The constraints' late derate of 1.05 on cells and nets scales every
+# clock-path delay alike, so the arrival divided by it is the latency that the clock report reads with the derates
+# unset. A pin behind an inverted clock takes its rising edge half a period later.
+proc clock_sink_latencies {clock ports} {
+  set period [get_property [get_clocks $clock] period]
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $ports [get_full_name $cell]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    if {$arrival >= $period / 2.0} {
+      set arrival [expr {$arrival - $period / 2.0}]
+    }
+    set latency [expr {$arrival / 1.05}]
+    lappend sinks [list $latency $pin]
+  }
+  return [lsort -real -index 0 $sinks]
+}
+
+# Speed up the latest registers of each clock where its skew at ss stands over the limit less a margin: strengthen
+# the tree cell nearest each late register that has a stronger master, a master step a pass, for at most three
+# passes. The tree stage balanced the trees on estimated wires, within 0.479 ns on clk (route_18's tree), and the
+# routed wires of signoff_route17 spread them to 0.624 ns, with the latest registers on the u_sad_array leaves
+# clk_leaf_38 to clk_leaf_41. Return the number of cells strengthened.
+set eco_skew_margin 0.05
+proc speed_late_clock_leaves {} {
+  set ports [port_registers]
+  set strengthened [dict create]
+  foreach clock $::clock_ports {
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set sinks [clock_sink_latencies $clock $ports]
+      if {![llength $sinks]} {
+        error "eco: no register clock pin of $clock reached"
+      }
+      set low [lindex $sinks 0 0]
+      set high [lindex $sinks end 0]
+      puts [format "eco: %s skew at ss %.3f ns (%.3f to %.3f ns), pass %d" $clock [expr {$high - $low}] $low $high [expr {$pass + 1}]]
+      set bound [expr {$low + $::clock_skew_limit - $::eco_skew_margin}]
+      if {$high <= $bound} break
+      # the tree cells above each register, from its driver up, and the earliest register below each tree cell
+      set chains [dict create]
+      set earliest [dict create]
+      foreach sink $sinks {
+        lassign $sink latency pin
+        set chain {}
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+          set driver ""
+          foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+              set driver [$term getInst]
+            }
+          }
+          if {$driver eq "" || [clock_tree_input $driver] eq ""} break
+          lappend chain $driver
+          if {![dict exists $earliest [$driver getName]]} {
+            dict set earliest [$driver getName] $latency
+          }
+          set net [[$driver findITerm [clock_tree_input $driver]] getNet]
+        }
+        dict set chains $pin $chain
+      }
+      # For each late register, the nearest tree cell above it with a stronger master, provided that no register
+      # below that cell is earlier than 0.1 ns before the bound, so that the early branches, and the delay cells that
+      # the tree stage put on them, are left as they are.
+      set cells [dict create]
+      foreach sink $sinks {
+        lassign $sink latency pin
+        if {$latency <= $bound} continue
+        foreach driver [dict get $chains $pin] {
+          set stronger ""
+          foreach family $::clock_weak_families {
+            set index [lsearch -exact $family [[$driver getMaster] getName]]
+            if {$index > 0} {
+              set stronger [lindex $family $index-1]
+            }
+          }
+          if {$stronger eq ""} continue
+          if {[dict get $earliest [$driver getName]] > $bound - 0.1} {
+            dict set cells [$driver getName] [list $driver $stronger]
+          }
+          break
+        }
+      }
+      if {![dict size $cells]} break
+      dict for {name entry} $cells {
+        lassign $entry inst stronger
+        $inst setPlacementStatus PLACED
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        dict set strengthened $name 1
+      }
+      puts "eco: $clock: [dict size $cells] tree cells above late registers strengthened"
+    }
+  }
+  return [dict size $strengthened]
+}
+
 # Name the pins of each signal net
 proc net_pins {block} {
   set pins [dict create]
@@ -195,8 +307,9 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
     }
   }
 
-  # Strengthen the tree cells that drive slow clock pins.
-  set strengthened [expr {$antenna_round ? 0 : [strengthen_clock_cells]}]
+  # Strengthen the tree cells that drive slow clock pins, and those above the latest registers where the skew stands
+  # near its limit.
+  set strengthened [expr {$antenna_round ? 0 : [strengthen_clock_cells] + [speed_late_clock_leaves]}]
 
   # Open the global router, which takes the routed wires as its routes, and connect the diodes and the strengthened
   # cells again so that it routes their nets anew. Cells changed with the router open stopped the estimates below on
