@@ -225,6 +225,37 @@ proc speed_late_clock_leaves {} {
   return [dict size $strengthened]
 }
 
+# Number the antenna diodes ANTENNA_1 to ANTENNA_<count> without gaps. repair_antennas names a new diode from the
+# number of diodes already placed, and crashed on a name that stood taken (signal 11 in RepairAntennas::setDiodeLoc,
+# the ECO stage of signoff_route18), where the route stage had left 13 of its probe's diodes out. Return the number
+# of diodes renamed.
+proc number_diodes {block} {
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> n]} {
+      dict set taken $n $inst
+    }
+  }
+  set count [dict size $taken]
+  set free {}
+  for {set n 1} {$n <= $count} {incr n} {
+    if {![dict exists $taken $n]} {
+      lappend free $n
+    }
+  }
+  set renamed 0
+  dict for {n inst} $taken {
+    if {$n > $count} {
+      set free [lassign $free new]
+      if {![$inst rename ANTENNA_$new]} {
+        error "eco: cannot rename diode [$inst getName] to ANTENNA_$new"
+      }
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 # Name the pins of each signal net
 proc net_pins {block} {
   set pins [dict create]
@@ -301,6 +332,7 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
     foreach net $kept_nets {
       $net setDoNotTouch 0
     }
+    puts "eco: round $round: [number_diodes $block] diodes renamed to close gaps in their numbers"
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only
     foreach net $kept_nets {
       $net setDoNotTouch 1
