@@ -461,7 +461,10 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        picks these nets out (margin 70: 10,256 diodes, 75 of the 134 reached). The ECO
        rounds of ``eco_17`` and ``signoff_route17`` then closed them: 134, 16, 12, 1
        and 0 antenna nets, and sign-off's antenna check passes
-       (``runs/signoff_route17.rst``)
+       (``runs/signoff_route17.rst``). ``route_18``: an antenna probe that routed
+       iterations 0 to 3 first and put 313 diodes in before the route left 120
+       antenna nets, 116 of them clean on the probe's wires, so it does not pick
+       these nets out either (``runs/route18.rst``)
    * - DR44
      - Clock pins slowed after the tree stage. All 96 register clock pins over 150 ps at
        tt in ``signoff_route16`` lie on 12 leaf nets of ``u_fs_port`` whose registers
@@ -486,13 +489,15 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        rose from 255 to 410 violations.
      - serious
      - Each ECO round routes its changed clock trunks first on met3 and met4 alone for
-       the router's iterations 0 to 2, in a session of its own, while the other
-       changed nets keep their old wires, and then every net on every layer; it takes
-       the wires off every trunk with a met1 or met2 piece over 5 um so that they are
-       routed so again.
-     - the ECO rounds resumed after round 4 of ``signoff_route17`` at the commit after c00864b, with
-       the rule check and the sign-off electrical check on their result; not yet
-       finished at the last record (``runs/signoff_route17.rst``)
+       the router's iterations 0 to 2, in a session of its own, with the wires taken
+       off the other changed nets and their pins disconnected meanwhile, and then
+       every net on every layer; it takes the wires off every trunk with a met1 or
+       met2 piece over 5 um so that they are routed so again. With the other changed
+       nets' old wires kept instead, the first pass stood at 17,161 violations after
+       iteration 2 (``runs/signoff_route17.rst``).
+     - the ECO rounds of ``signoff_route18`` (``runs/route18.rst``), with the rule
+       check and the sign-off electrical check on their result; not yet finished at
+       the last record
    * - DR46
      - In one OpenROAD session the detailed router carried state from one ECO round's
        route into the next: the same 22 diodes on 16 nets gave 2,502 violations after
@@ -507,3 +512,18 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        violations, 0 left after 41.0 minutes); the round sessions of the run resumed
        after its round 4 had not finished at the last record
        (``runs/signoff_route17.rst``)
+   * - DR47
+     - The tree stage balances the trees on estimated wires, and routing spreads them:
+       ``clk``'s skew at ss stood at 0.479 ns on the tree stage's estimate of
+       ``route_18``'s tree and at 0.607 ns on ``route_17``'s extraction (0.624 ns at
+       sign-off), with the latest registers on the ``u_sad_array`` leaves
+       ``clk_leaf_38`` to ``clk_leaf_41`` and the earliest among ``u_band_0``'s write
+       data registers.
+     - serious
+     - The ECO stage's timing rounds strengthen the tree cell nearest each register
+       that stands more than 0.55 ns after the earliest at ss on the extraction, where
+       no register below that cell is more than 0.1 ns earlier than that bound, a
+       master step a pass for up to three passes.
+     - trial on ``route_18``'s tree stage database with a 0.45 ns limit: 14 cells, clk
+       from 0.479 to 0.417 ns on the estimate (``runs/route18.rst``); the timing rounds
+       of ``signoff_route18`` and its clock report, not yet run at the last record

@@ -74,9 +74,17 @@ if {$mode eq "trunks"} {
   puts "eco: round $round: [llength $open_trunks] clock trunks to route on $clock_layers"
   take_off_later_wires
   set hidden {}
+  set ports_in_view 0
   foreach name [split [string trim [read [open $::env(ECO_ROUTE_LATER)]]] "\n"] {
     if {$name eq ""} continue
     set net [$block findNet $name]
+    # A port net stays in view: with its cell pins disconnected and its port left, the router stopped on DRT-0222
+    # (fs_rsp_data[79], signoff_route18's round 1), and with the port disconnected too it crashed on reading the
+    # design (signal 11 in TopLayerBTermHandler::processBTermsAboveTopLayer).
+    if {[llength [$net getBTerms]]} {
+      incr ports_in_view
+      continue
+    }
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
     foreach pin [$net getITerms] {
@@ -84,7 +92,7 @@ if {$mode eq "trunks"} {
       $pin disconnect
     }
   }
-  puts "eco: round $round: [llength $hidden] pins of the other changed nets hidden from the trunk pass"
+  puts "eco: round $round: [llength $hidden] pins of the other changed nets hidden from the trunk pass, $ports_in_view port nets left in view"
   if {[llength $open_trunks]} {
     set_routing_layers -signal $clock_layers
     route_with_retry $reports/eco_trunks_drc_$round.rpt 2

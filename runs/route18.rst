@@ -1,0 +1,147 @@
+Run route_18: antenna probe before the route, from an empty build folder
+=========================================================================
+
+``make signoff NUM_THREADS=12 SIGNOFF_THREADS=12`` from an empty build folder on a new
+machine (15 cores). Synthesis to the route stage ran at a1059b6; the route stage stopped
+on ODB-0373 after its probe, when it connected a probe diode to the kept port net
+``rst_n``, and ran again at 6ba1a98, whose route stage opens the net for the connection.
+The stages before the route stage have the same inputs at each of these commits, and the
+ECO stage runs with the scripts of 2d87f33 (see below). The run is called
+``signoff_route18``; ``route_18`` is its route stage.
+
+Changes against ``route_17``
+----------------------------
+
+* The route stage first runs an antenna probe in an OpenROAD session of its own
+  (``flow/route_probe.tcl``): the detailed router's iterations 0 to 3 on the signals,
+  the antenna check on those wires, and diodes placed for them with every other cell
+  locked, as the ECO stage places them. The route stage then puts those diodes into the
+  unrouted database and routes from scratch. A diode on a net that stands routed there,
+  a clock trunk, is left out, since the router would take the trunk whole onto the
+  signal layers again.
+* The ECO trunk pass hides the other changed nets by taking their wires off and
+  disconnecting their pins while the changed trunks route on met3 and met4 (33cf418).
+* The ECO timing rounds strengthen the tree cell nearest each late register where a
+  clock's skew at ss stands over 0.55 ns on the extracted wires (2d87f33).
+
+Stages before the route
+-----------------------
+
+The stages repeated ``route_17``'s figures, as the same inputs on the same thread count
+should: the tree stage and global routing gave setup +0.043 ns and hold +0.415 ns at ss,
+setup +2.696 ns and hold +0.074 ns at ff (``groute_27``: the same), and the route stage's
+first iteration read 68,763 violations, as in ``route_17``. This machine ran them about
+twice as fast as the one of ``route_17``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (12 threads)
+     - ``route_17``
+     - ``route_18``
+   * - tree (``cts``)
+     - 685 s
+     - 302 s
+   * - global route (``groute``)
+     - 745 s
+     - 356 s
+   * - trunk route (``route_trunks``)
+     - 286 s
+     - 124 s
+
+Antenna probe
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - probe of ``route_18``
+   * - violations after iterations 0, 1, 2 and 3
+     - 68,763; 52,558; 43,832; 20,840
+   * - minutes per iteration (the run at 6ba1a98)
+     - 6.6, 7.7, 7.0 and 10.7; 32.0 for the router with its pin access
+   * - antenna nets on the probe's wires (pins)
+     - 109 (142)
+   * - diodes placed by one repair round at a ratio margin of 30
+     - 326
+   * - diodes put into the route's database
+     - 313; 13 left out on 11 clock trunks, such as ``clk_level_3_6_net`` and
+       ``ring_clk_level_3_1_repeat_1_net``
+   * - probe time, with the antenna check and repair
+     - 37.2 minutes at a1059b6; the run at 6ba1a98 repeated its figures
+
+``route_17`` ended its route with 134 antenna nets.
+
+Route
+-----
+
+The route from the database with the 313 probe diodes fell from 68,675 violations after
+iteration 0 (68,763 in ``route_17``) to 1 after the 30 iterations, a met1 short between
+``_16008_`` and VSS at (1659.41, 998.00) um. The detailed router took 107.1 minutes, and
+the stage 143.6 minutes (8,616 s) with the probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route_17``
+     - ``route_18``
+   * - antenna nets on the routed wires
+     - 134
+     - 120 (144 pins): 118 violations on met3, 23 on met2, 3 on met1
+   * - of these, nets that the probe also found
+     - 
+     - 4 of the probe's 109
+   * - of these, nets with a probe diode
+     - 
+     - 5 (a diode at one gate of a net leaves its other gates open)
+   * - router markers left
+     - 1
+     - 1
+   * - ECO stage's first extraction: setup, hold at ss; slew and capacitance pins
+     - +0.042 ns, +0.077 ns; 4 and 1
+     - +0.025 ns, +0.074 ns; 4 and 1
+
+The probe does not predict the routed antenna nets: 116 of the 120 nets that break the
+rule after the route were clean on the probe's wires after iteration 3, and only 5 of
+them carry a probe diode. The met4 jogs on met3 runs that
+cause them (DR43) are taken in the router's later iterations, where it mends its
+markers, and they fall on other nets in each route. The probe cost 37 minutes and took
+the antenna nets from 134 to 120, within what another route of the same design could
+give. It is the third well-founded attempt, after a larger global-route margin and a
+bound from the guides (``runs/route17.rst``), that has not closed the antennas ahead of
+the ECO stage; the ECO rounds remain the way to close them.
+
+ECO stage
+---------
+
+The stage's first antenna round crashed (signal 11 in
+``grt::RepairAntennas::setDiodeLoc``, from ``dbInst::getBBox``). ``repair_antennas``
+names a new diode ``ANTENNA_<n>`` from the number of diodes already placed plus one:
+the route stage's database held 4,075 diodes named up to ``ANTENNA_4088``, since 13 probe
+diodes had been left out, so the first new name stood taken and the new instance was
+never made. On a copy of that database, renaming the 13 highest diodes into the gaps let
+the same repair place 330 diodes without a crash. The ECO stage now numbers the diodes
+without gaps before each antenna repair, and the stage ran again from its first round.
+
+Clock skew trial on the tree stage's database
+---------------------------------------------
+
+The clock report on ``route_18``'s tree stage database (``5_cts.odb``, parasitics
+estimated from the placement) read 0.479 ns of skew on clk at ss (2.912 to 3.390 ns) and
+0.339 ns on ring_clk (2.578 to 2.917 ns); 0.175 and 0.143 ns at ff. Read per leaf on that
+estimate, every register of a leaf net arrives within 1 ps of the others, so the 0.607 ns
+of ``route_17``'s extraction comes from the routed wires.
+
+The ECO stage's new skew step (``speed_late_clock_leaves`` in ``flow/eco.tcl``) was run on
+a copy of that database with the limit set to 0.45 ns for the trial, so that it had work
+to do. Its first version strengthened the nearest tree cell with a stronger master above
+each late register, wherever it stood; that took in the delay cells that the tree stage
+had put on the early branches, and clk's skew grew from 0.479 to 0.502 and then
+0.840 ns in three passes (452 cells). It also read ring_clk at 1.327 ns, since it took the
+half period off an inverted-clock register's arrival after dividing by the derate. The
+committed version leaves a cell alone when a register below it is more than 0.1 ns
+earlier than the bound, and takes the half period off first: 14 cells in one pass took
+clk from 0.479 to 0.417 ns (2.912 to 3.328 ns), and ring_clk read 0.339 ns, as the
+clock report does.
