@@ -145,3 +145,31 @@ committed version leaves a cell alone when a register below it is more than 0.1 
 earlier than the bound, and takes the half period off first: 14 cells in one pass took
 clk from 0.479 to 0.417 ns (2.912 to 3.328 ns), and ring_clk read 0.339 ns, as the
 clock report does.
+
+ECO trunk pass
+--------------
+
+Round 1 placed 330 diodes (the 13 highest diodes renumbered first), changed 343 cells on
+262 nets and took the wires off 31 clock trunks with met1 or met2 pieces over 5 um, so 41
+trunks were open for the trunk pass. That pass, with the other changed nets' pins
+disconnected, stopped at once on DRT-0222 (``Pin fs_rsp_data[79] is not visited by any
+guide``): a port stayed on a hidden net. The stage then routed every changed net in its
+signal pass alone, as it does when the trunk pass fails: 5,937 violations after
+iteration 0, 316 after iteration 7, 24 after iteration 14, then 2.
+
+Two trials of the trunk pass on a copy of round 1's database before routing
+(``round1_pre.odb``), 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - the port disconnected too
+     - the router crashed on reading the design (signal 11 in
+       ``TopLayerBTermHandler::processBTermsAboveTopLayer``)
+   * - the one port net left in view, 1,243 pins of the other changed nets hidden
+     - 1,420, 566 and 486 violations after iterations 0, 1 and 2 (23,610 and 17,161
+       after iterations 0 and 2 in the resumed round 5 of ``signoff_route17``, with the
+       other changed nets' old wires kept), 3.4 minutes of routing; the database was
+       written with all 1,245 pins of the hidden nets connected again

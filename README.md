@@ -37,8 +37,15 @@ round routed the clock trunk `ring_clk_level_3_1_repeat_1_net` on met1, whose lo
 0.887 ns at ss (DR45). The rule check reads rule a 410, rule b 0 and rule c 0, and the
 clock report fails with 0.624 ns of skew on clk at ss (0.230 ns at ff). The ECO stage now
 runs each round in a session of its own (DR46), routes each round's changed clock trunks first
-on met3 and met4 alone (DR45), and allows six rounds; a run of it, resumed after round 4
-of `signoff_route17`, had not finished when this was recorded.
+on met3 and met4 alone with the other changed nets hidden (DR45), allows six rounds, and
+strengthens the tree cells above the latest registers where the skew nears its limit (DR47).
+
+A new whole `make signoff` from an empty build folder, `signoff_route18`
+(`runs/route18.rst`), was in its ECO stage when this was recorded. Its stages repeated
+`route_17`'s figures up to the route; its route stage tried an antenna probe (the router's
+iterations 0 to 3 first, and diodes for the antennas of those wires), which left 120
+antenna nets against 134, 116 of them clean on the probe's wires, so the probe does not
+predict them. The route took 107 minutes, and the stage 144 with the probe.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -124,7 +131,10 @@ rebuild, and a copy made by every `make views` would always match.
   detailed router breaks, because the detailed router takes parts of met3 runs on met4
   and the gate's piece then loses the driver's diffusion credit (DR43,
   `runs/route17.rst`). The ECO rounds close them (134 nets to 0 in `signoff_route17`),
-  at 83.5, 59.4, 41.0 and 12.5 minutes a round.
+  at 83.5, 59.4, 41.0 and 12.5 minutes a round. Neither a larger global-route margin, nor
+  a bound from the guides, nor an antenna probe after the router's iteration 3
+  (`route_18`: 120 nets, 4 of them among the probe's 109) picks these nets out before
+  the route; the probe is still in the route stage, where it costs 37 minutes.
 - Clock skew: 0.624 ns on clk at ss in `signoff_route17`, 24 ps over the clock report's
   0.6 ns limit (0.607 ns on the route stage's extraction, 0.496 ns in `route_16` before the
   level-3 repeaters of DR42). The latest registers are on the `u_sad_array` leaves
@@ -138,8 +148,10 @@ rebuild, and a copy made by every `make views` would always match.
   and the trunks that the ECO rounds routed with the other nets.
 - The views in `views/` come from `signoff_route17`, whose ECO stage was taken up after
   its round 2; no clean rebuild has made them, so `[[rebuilt]]` stays open.
-- Run time. The route stage took 158 minutes on 12 threads on this machine in `route_16`
-  and 193 minutes in `route_17`, with CI beside it for its last 36.
+- Run time. The route stage took 158 minutes on 12 threads in `route_16` and 193 minutes
+  in `route_17`, with CI beside it for its last 36, on the machine of those runs. On the
+  machine of `route_18` the stages up to the route ran about twice as fast (tree 302 s,
+  global route 356 s, trunk route 124 s) and the detailed router took 107 minutes.
 - `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim.
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
