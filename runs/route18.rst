@@ -130,9 +130,12 @@ Clock skew trial on the tree stage's database
 
 The clock report on ``route_18``'s tree stage database (``5_cts.odb``, parasitics
 estimated from the placement) read 0.479 ns of skew on clk at ss (2.912 to 3.390 ns) and
-0.339 ns on ring_clk (2.578 to 2.917 ns); 0.175 and 0.143 ns at ff. Read per leaf on that
-estimate, every register of a leaf net arrives within 1 ps of the others, so the 0.607 ns
-of ``route_17``'s extraction comes from the routed wires.
+0.339 ns on ring_clk (2.578 to 2.917 ns); 0.175 and 0.143 ns at ff. Read per leaf, every register of a leaf net arrives within 1 ps of the others on that
+estimate, and within 5 ps on the ECO stage's first extraction of ``route_18``, so the
+spread lies between branches, not within leaves. On that extraction the latest registers
+are again those of ``clk_leaf_38`` to ``clk_leaf_41`` (3.651 to 3.702 ns at ss, below
+``clk_level_1_leaf_7`` and its delay cell ``clk_level_1_leaf_7_delay_108``), against
+3.390 ns for the latest register on the estimate.
 
 The ECO stage's new skew step (``speed_late_clock_leaves`` in ``flow/eco.tcl``) was run on
 a copy of that database with the limit set to 0.45 ns for the trial, so that it had work
@@ -173,3 +176,57 @@ Two trials of the trunk pass on a copy of round 1's database before routing
        after iterations 0 and 2 in the resumed round 5 of ``signoff_route17``, with the
        other changed nets' old wires kept), 3.4 minutes of routing; the database was
        written with all 1,245 pins of the hidden nets connected again
+
+ECO rounds
+----------
+
+The stage ran again from round 1 at eda86dc's ECO scripts; round 1's trunk pass failed
+as above, and the rounds from 2 on ran at c652f8e's, whose trunk pass keeps port nets in
+view. Round table (``eco_rounds.txt``) at the last record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start: setup / hold (ns)
+     - slew / cap pins
+     - antenna nets
+     - change
+     - trunk pass: violations after iterations 0, 1, 2
+     - router violations left
+     - minutes
+   * - 1
+     - +0.025 / +0.074
+     - 4 / 1
+     - 120
+     - 330 diodes; 343 cells on 262 nets; 31 stray trunks
+     - failed on DRT-0222; signal pass alone from 5,937
+     - 0
+     - 42.7
+   * - 2
+     - +0.032 / +0.042
+     - 25 / 1
+     - 6
+     - 16 diodes; 16 cells on 39 nets; 26 stray trunks
+     - 1,397; 609; 480
+     - 0
+     - 18.6
+   * - 3 (timing)
+     - +0.031 / +0.071
+     - 19 / 1
+     - 0
+     - 113 cells on 276 nets, 44 clock cells strengthened; 11 stray trunks
+     - running at the last record
+     -
+     -
+
+Round 3's skew step read clk at 0.600 ns at ss on round 2's extraction (3.090 to
+3.689 ns) and strengthened 3, 3 and 2 cells in its three passes, which took it to
+0.566 and then 0.563 ns on the same wires, short of its 0.55 ns bound; ring_clk read
+0.419 ns and was left alone. Its repair found 54 slew and 1 capacitance violations,
+resized 48 cells, put in 3 buffers and 17 hold buffers.
+
+The antenna nets went from 120 to 6 to 0 in two rounds and 61 minutes (134, 16, 12, 1, 0
+in four rounds and about 196 minutes in ``eco_17`` and ``signoff_route17``). The trunks
+with met1 or met2 pieces over 5 um fell from 31 to 26 after round 1, whose trunks routed
+with the other nets, and to 11 after round 2, whose trunk pass ran.
