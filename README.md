@@ -45,7 +45,10 @@ A new whole `make signoff` from an empty build folder, `signoff_route18`
 `route_17`'s figures up to the route; its route stage tried an antenna probe (the router's
 iterations 0 to 3 first, and diodes for the antennas of those wires), which left 120
 antenna nets against 134, 116 of them clean on the probe's wires, so the probe does not
-predict them. The route took 107 minutes, and the stage 144 with the probe.
+predict them. The route took 107 minutes, and the stage 144 with the probe. Its ECO rounds
+took the antenna nets from 120 to 6 to 0 in 61 minutes with no router marker left, and
+its first timing round, with the skew step reading clk at 0.600 ns at ss and taking it to
+0.563 ns, was routing at the record.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
