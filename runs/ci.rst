@@ -139,3 +139,6 @@ of branches) and mutants (100% and 85% in control logic) as ci_5255ddf. Synthesi
 and the early sign-off run and the floorplan check passed. Two flow runs shared the
 machine with it, so it took 28 minutes 41 seconds, 6 minutes 36 seconds of it in
 synthesis.
+
+Run ci_a35df59 ran on the machine of ``route_18``, on 3 threads beside the ECO stage of
+``signoff_route18`` (12 threads), and passed in 18 minutes 17 seconds.

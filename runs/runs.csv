@@ -204,3 +204,4 @@ probe_18,route stage antenna probe of signoff_route18 (iterations 0 to 3: 68763 
 route_18,route stage of signoff_route18 with the probe's diodes (1 router marker after 30 iterations; 120 antenna nets of which 4 among the probe's 109; 107.1 minutes of routing; 143.6 minutes with the probe),0.025,,0.074,,1,,,,6ba1a98,route18.rst
 skew_cts18,trial: ECO skew step on route_18's tree stage database at a 0.45 ns trial limit (first version 0.479 to 0.840 ns on clk; committed version 14 cells and 0.479 to 0.417 ns),,,,,,,,,2d87f33,route18.rst
 trunkpass_18,trial: ECO trunk pass on round 1 of signoff_route18 with the other changed nets hidden (port disconnected: signal 11 on reading the design; port net in view: 1420 566 486 violations after iterations 0 to 2),,,,,486,,,,c652f8e,route18.rst
+ci_a35df59,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route18; 18 min 17 s),,,,,,,,,a35df59,ci.rst

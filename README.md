@@ -155,6 +155,6 @@ rebuild, and a copy made by every `make views` would always match.
   in `route_17`, with CI beside it for its last 36, on the machine of those runs. On the
   machine of `route_18` the stages up to the route ran about twice as fast (tree 302 s,
   global route 356 s, trunk route 124 s) and the detailed router took 107 minutes.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim.
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`).
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
