@@ -182,7 +182,8 @@ ECO rounds
 
 The stage ran again from round 1 at eda86dc's ECO scripts; round 1's trunk pass failed
 as above, and the rounds from 2 on ran at c652f8e's, whose trunk pass keeps port nets in
-view. Round table (``eco_rounds.txt``) at the last record:
+view. Round table (``eco_rounds.txt``, and the log for the round that was running) at the last
+record:
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +217,14 @@ view. Round table (``eco_rounds.txt``) at the last record:
      - 19 / 1
      - 0
      - 113 cells on 276 nets, 44 clock cells strengthened; 11 stray trunks
+     - 1,242; 412; 381
+     - 0
+     - 38.1
+   * - 4
+     - +0.004 / +0.100
+     - 0 / 1
+     - 6
+     - 19 diodes; 19 cells on 27 nets; 11 stray trunks
      - running at the last record
      -
      -
@@ -230,3 +239,7 @@ The antenna nets went from 120 to 6 to 0 in two rounds and 61 minutes (134, 16, 
 in four rounds and about 196 minutes in ``eco_17`` and ``signoff_route17``). The trunks
 with met1 or met2 pieces over 5 um fell from 31 to 26 after round 1, whose trunks routed
 with the other nets, and to 11 after round 2, whose trunk pass ran.
+
+After the timing round 3 no pin stood over the slew limit at ss (19 before it), one
+capacitance pin remained, setup stood at +0.004 ns and hold at +0.100 ns, and the
+rerouted nets had 6 new antenna nets, which round 4 was mending at the last record.

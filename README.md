@@ -48,7 +48,8 @@ antenna nets against 134, 116 of them clean on the probe's wires, so the probe d
 predict them. The route took 107 minutes, and the stage 144 with the probe. Its ECO rounds
 took the antenna nets from 120 to 6 to 0 in 61 minutes with no router marker left, and
 its first timing round, with the skew step reading clk at 0.600 ns at ss and taking it to
-0.563 ns, was routing at the record.
+0.563 ns, left no slew pin at ss (19 before it), 1 capacitance pin, setup +0.004 ns and 6
+new antenna nets, which round 4 was mending at the record.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
