@@ -113,6 +113,10 @@ give. It is the third well-founded attempt, after a larger global-route margin a
 bound from the guides (``runs/route17.rst``), that has not closed the antennas ahead of
 the ECO stage; the ECO rounds remain the way to close them.
 
+``runs/route18.png`` is the route stage's database, unfilled, drawn by ``python3
+scripts/layout_picture.py build/ifrane_bve/6_route.odb build/ifrane_bve/rules/rules.json
+runs/route18.png``.
+
 ECO stage
 ---------
 

@@ -205,3 +205,4 @@ route_18,route stage of signoff_route18 with the probe's diodes (1 router marker
 skew_cts18,trial: ECO skew step on route_18's tree stage database at a 0.45 ns trial limit (first version 0.479 to 0.840 ns on clk; committed version 14 cells and 0.479 to 0.417 ns),,,,,,,,,2d87f33,route18.rst
 trunkpass_18,trial: ECO trunk pass on round 1 of signoff_route18 with the other changed nets hidden (port disconnected: signal 11 on reading the design; port net in view: 1420 566 486 violations after iterations 0 to 2),,,,,486,,,,c652f8e,route18.rst
 ci_a35df59,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route18; 18 min 17 s),,,,,,,,,a35df59,ci.rst
+eco_18_rounds,ECO stage of signoff_route18 through round 3 (antenna nets 120 then 6 then 0; round 1 trunk pass failed on DRT-0222; timing round 3: 44 clock cells strengthened and 113 cells on 276 nets; after it 0 slew pins and 1 capacitance pin at ss and 6 new antenna nets; round 4 running at the record),0.004,,0.100,,0,,,,c652f8e,route18.rst

@@ -73,8 +73,8 @@ figure. The table gives each target with the latest figure and the run that made
 | port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | port registers pass; clock pin slew 170.06 ps at tt on 15 of 9,684 pins (96 pins and 289.56 ps in `signoff_route16`) | `signoff_route17`, cae8365 | open |
 | global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_27`, ed3b406 | closed |
 | setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.043 ns and +2.696 ns; hold +0.415 ns and +0.074 ns; no slew pin on the estimate | `groute_27`, ed3b406 | setup short of its margin; hold closed |
-| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, DR43); the ECO rounds took them to 0 | `groute_27`, ed3b406; `signoff_route17`, cae8365 | open at global routing; closed at sign-off |
-| detailed routing violations | 0 | 1 (a met1 short) after the route stage's 30 iterations in 193 minutes; 0 after the ECO rounds, and sign-off's routing check finds none | `route_17`, ed3b406; `signoff_route17`, cae8365 | closed at sign-off |
+| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, DR43); the ECO rounds took them to 0; 120 after `route_18`'s route with an antenna probe, which predicted 4 of them, and 6, then 0 after its first two ECO rounds | `groute_27`, ed3b406; `signoff_route17`, cae8365; `route_18`, 6ba1a98; `signoff_route18` ECO rounds 1 and 2, eda86dc and c652f8e | open at global routing; closed at sign-off |
+| detailed routing violations | 0 | 1 (a met1 short) after the route stage's 30 iterations in 193 minutes; 0 after the ECO rounds, and sign-off's routing check finds none; 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes, 0 after each of its ECO rounds 1 to 3 | `route_17`, ed3b406; `signoff_route17`, cae8365; `route_18`, 6ba1a98; `signoff_route18`, c652f8e | closed at sign-off |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_17`: setup +0.009 ns and hold +0.067 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; IR drop 0.02% on VDD (worst 0.365 mV), power 134.3 mW; 30 slew pins and 2 capacitance pins at ss; rule a 410, rule b 0, rule c 0 | `signoff_route17`, cae8365 | open: slew, capacitance, rule a |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
