@@ -256,6 +256,86 @@ proc number_diodes {block} {
   return $renamed
 }
 
+# Move the buffer that an SRAM output pin over its capacitance limit drives to the free sites beside that pin, and
+# take off the antenna diodes of the pin's net, so that the net becomes a short stub and the buffer drives the long
+# wire. repair_design left such a pin in each timing round: u_field_1 dout0[8] of signoff_route18 drove 26 fF of met4
+# wire up the macro's edge to a buf_4 placed 112 um from the pin, and read 29.3 fF against 27.56 fF after round 3.
+# Return the number of buffers moved.
+proc pull_macro_output_loads {block} {
+  set report $::build/eco/cap_violators.txt
+  report_check_types -max_capacitance -violators > $report
+  set pins {}
+  foreach line [split [read [open $report]] "\n"] {
+    if {[regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> name]} {
+      error "eco: cannot read the capacitance report line '$line'"
+    }
+    lappend pins $name
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] != [sta::max_capacitance_violation_count]} {
+    error "eco: the capacitance report names [llength $pins] pins, the count is [sta::max_capacitance_violation_count]"
+  }
+  set moved 0
+  foreach name $pins {
+    set slash [string last / $name]
+    set macro [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$macro eq "NULL"} {
+      error "eco: no instance for the capacitance report's pin $name"
+    }
+    if {![[$macro getMaster] isBlock]} continue
+    set pin [$macro findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$pin eq "NULL"} {
+      error "eco: no pin for the capacitance report's pin $name"
+    }
+    set net [$pin getNet]
+    set loads {}
+    set diodes {}
+    foreach term [$net getITerms] {
+      if {$term eq $pin} continue
+      set inst [$term getInst]
+      if {[string match *diode* [[$inst getMaster] getName]]} {
+        lappend diodes $inst
+      } else {
+        lappend loads $inst
+      }
+    }
+    if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__*buf_* [[[lindex $loads 0] getMaster] getName]]} {
+      puts "eco: $name is over its capacitance limit and drives no single buffer to move"
+      continue
+    }
+    set buffer [lindex $loads 0]
+    # Put the buffer just outside the macro edge that holds the pin, level with the pin; the placement that follows
+    # takes it to the nearest free site.
+    set box [$pin getBBox]
+    set edge [$macro getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set gap 2000
+    if {$x - [$edge xMin] < 1000} {
+      set x [expr {[$edge xMin] - $gap - $width}]
+    } elseif {[$edge xMax] - $x < 1000} {
+      set x [expr {[$edge xMax] + $gap}]
+    } elseif {$y - [$edge yMin] < 1000} {
+      set y [expr {[$edge yMin] - $gap - $height}]
+    } elseif {[$edge yMax] - $y < 1000} {
+      set y [expr {[$edge yMax] + $gap}]
+    } else {
+      error "eco: $name does not lie on an edge of [$macro getName]"
+    }
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: moved [$buffer getName] beside $name, [llength $diodes] diodes taken off its net"
+    incr moved
+  }
+  return $moved
+}
+
 # Name the pins of each signal net
 proc net_pins {block} {
   set pins [dict create]
@@ -325,7 +405,6 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   set pins_before [net_pins $block]
 
   # Mend the antennas with diodes, the port nets opened for it.
-  set diodes_before [llength [lsearch -all -glob [dict keys $before] ANTENNA_*]]
   set antenna_round [expr {$antennas > 0}]
   if {$antenna_round} {
     set kept_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
@@ -376,6 +455,9 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes $setup_repair_passes
     repair_timing -hold -hold_margin $hold_margin
   }
+
+  # Bring the buffers of SRAM output pins over their capacitance limit to the pins.
+  set pulled [expr {$antenna_round ? 0 : [pull_macro_output_loads $block]}]
 
   # Place the new and resized cells on free sites, every other cell locked.
   set locked {}
@@ -443,8 +525,8 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
     }
   }
   close $later
-  set diodes [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ANTENNA_*]] - $diodes_before}]
-  puts "eco: round $round ([expr {$antenna_round ? "antennas" : "timing"}]) changed $cells cells ($diodes diodes, $strengthened clock cells strengthened) on [dict size $changed] nets"
+  set diodes [llength [lmap inst [$block getInsts] {expr {[string match ANTENNA_* [$inst getName]] && ![dict exists $before [$inst getName]] ? $inst : [continue]}}]]
+  puts "eco: round $round ([expr {$antenna_round ? "antennas" : "timing"}]) changed $cells cells ($diodes diodes, $strengthened clock cells strengthened, $pulled SRAM output buffers moved) on [dict size $changed] nets"
 
   # Route the changed nets, each pass in a session of its own (see the top of this script). The first pass routes
   # the changed trunks on the clock layers alone for three iterations, with the wires taken off the other changed

@@ -12,47 +12,6 @@ source $platform_dir/setRC.tcl
 source $root/flow/layer_rc.tcl
 set_layer_parasitics $corners
 
-# Put in the diodes of the antenna probe (flow/route_probe.tcl), which routes the signals for the router's first
-# iterations in a session of its own and places diodes for the antennas of those wires. A diode on a net that stands
-# routed here, a clock trunk, is left out, since the router would take the trunk whole onto the signal layers again.
-file delete $build/route_probe_diodes.txt
-exec [info nameofexecutable] -no_init -exit -threads $threads $root/flow/route_probe.tcl >@ stdout 2>@ stderr
-set placed 0
-set left_out {}
-foreach line [split [string trim [read [open $build/route_probe_diodes.txt]]] "\n"] {
-  if {$line eq ""} continue
-  lassign $line name master x y orient net_name
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "route: the probe's diode $name names net $net_name, which is not in the database"
-  }
-  if {[$net getWire] ne "NULL"} {
-    lappend left_out $net_name
-    continue
-  }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "route: cannot create the probe's diode $name"
-  }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set pins [lmap pin [$inst getITerms] {expr {[[$pin getMTerm] getSigType] eq "SIGNAL" ? $pin : [continue]}}]
-  if {[llength $pins] != 1} {
-    error "route: $master has [llength $pins] signal pins, not one"
-  }
-  # Port nets are kept from repair (the tree stage); open one for the connection and keep it again.
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [lindex $pins 0] connect $net
-  $net setDoNotTouch $kept
-  incr placed
-}
-puts "route: $placed probe diodes placed, [llength $left_out] left out on routed nets ([lsort -unique $left_out])"
-# The probe legalized its diodes on the same placement; stop if they do not stand legal here.
-check_placement -verbose
-global_connect
-
 # Route signals on met1 to met4 along the global guides. The clock trunks stand routed on met3 and met4 from the
 # stage before, and the router keeps their wires but where it must mend a marker. The reserved met4 tracks are
 # obstructions in the database, so the router leaves them empty.
@@ -73,7 +32,5 @@ if {[file exists $reports/route_drc.rpt]} {
 set metrics [open $reports/route_metrics.txt w]
 puts $metrics "router_markers $markers"
 puts $metrics "antenna_nets $antenna_nets"
-puts $metrics "probe_diodes_placed $placed"
-puts $metrics "probe_diodes_left_out [llength $left_out]"
 close $metrics
 puts "route: $markers router markers, $antenna_nets nets with antenna violations"
