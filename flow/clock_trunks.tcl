@@ -78,3 +78,50 @@ proc longest_segments {net layers} {
   }
   return $longest
 }
+
+# Give the nets that flow/hold_trunks.py held as special wiring their routed wires, pins and guides back, from its
+# table.
+# Returns the number of nets released.
+proc release_trunks {block table} {
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach line [split [string trim [read [open $table]]] "\n"] {
+    set pins [lassign $line name id boxes kept]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      error "release_trunks: $name is not a held net"
+    }
+    set wire [odb::dbWire_getWire $block $id]
+    if {$wire eq "NULL" || [$wire getNet] ne "NULL"} {
+      error "release_trunks: wire $id of $name is missing or attached to a net"
+    }
+    set found [llength [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]]
+    if {$found != $boxes} {
+      error "release_trunks: $name holds $found special boxes, not the $boxes that its wire gave"
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+    foreach pin_name $pins {
+      set pin [$block findITerm $pin_name]
+      if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
+        error "release_trunks: pin $pin_name of $name is missing or connected"
+      }
+      $pin connect $net
+    }
+    $net setDoNotTouch $kept
+    incr count
+  }
+  foreach line [split [string trim [read [open $table.guides]]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set via [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+    set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] $via \
+      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+  return $count
+}

@@ -551,10 +551,16 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
     puts "eco: round $round: the trunk pass failed ($message); the signal pass routes every changed net"
     set route_in $pre
   }
-  exec env ECO_ROUTE_MODE=signals ECO_ROUTE_IN=$route_in ECO_ROUTE_OUT=$db ECO_ROUND=$round \
+  # The signal pass holds the routed clock trunks as special wiring (flow/hold_trunks.py), as the route stage does, so
+  # that the router cannot take them onto met1 and met2 where it mends its markers.
+  set held_db $build/eco/round${round}_held.odb
+  set held $build/eco/round${round}_held.txt
+  exec [info nameofexecutable] -python -no_splash -no_init -exit $root/flow/hold_trunks.py $route_in $held_db $held \
+    >@ stdout 2>@ stderr
+  exec env ECO_ROUTE_MODE=signals ECO_ROUTE_IN=$held_db ECO_ROUTE_HELD=$held ECO_ROUTE_OUT=$db ECO_ROUND=$round \
     ECO_ROUTE_LATER=$build/eco/round${round}_later.txt [info nameofexecutable] -no_init -exit -threads $threads \
     $root/flow/eco_route.tcl >@ stdout 2>@ stderr
-  file delete $pre $trunks_db $build/eco/round${round}_later.txt
+  file delete $pre $trunks_db $held_db $held $held.guides $build/eco/round${round}_later.txt
   set markers 0
   if {[file exists $reports/eco_drc_$round.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]

@@ -1,7 +1,8 @@
 # Detailed routing of one ECO round, in a session of its own: ECO_ROUTE_MODE=trunks routes the changed clock trunks
 # on the clock layers alone for three iterations, with the other changed nets, which ECO_ROUTE_LATER lists, taken off
-# and hidden; ECO_ROUTE_MODE=signals routes on every layer. ECO_ROUTE_IN and ECO_ROUTE_OUT name the
-# databases, ECO_ROUND the round.
+# and hidden; ECO_ROUTE_MODE=signals routes on every layer, with the clock trunks held as special wiring, and gives
+# them back from the table ECO_ROUTE_HELD (flow/hold_trunks.py). ECO_ROUTE_IN and ECO_ROUTE_OUT name the databases,
+# ECO_ROUND the round.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
@@ -106,6 +107,7 @@ if {$mode eq "trunks"} {
   take_off_later_wires
   set_routing_layers -signal $signal_layers
   route_with_retry $reports/eco_drc_$round.rpt $route_iterations
+  puts "eco: round $round: [release_trunks $block $::env(ECO_ROUTE_HELD)] clock trunks released"
 } else {
   error "eco: ECO_ROUTE_MODE is '$mode', not trunks or signals"
 }

@@ -99,11 +99,11 @@ route-trunks: groute
 	$(call run_stage,route_trunks,flow/route_trunks.tcl $(LAYOUT_SETTINGS) $(GROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route_trunks.tcl,$(TRUNKS_DB))
 
 route: route-trunks
-	$(call run_stage,route,flow/route.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(TRUNKS_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
+	$(call run_stage,route,flow/route.tcl flow/hold_trunks.py scripts/check_rules.py flow/clock_trunks.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(TRUNKS_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
 	@cat $(BUILD_DIR)/reports/route_metrics.txt
 
 eco: route
-	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/clock_trunks.tcl flow/extract.tcl flow/extraction.tcl flow/clock_gates.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(RULES_DIR)/clock_routing.tcl $(ROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,$(ECO_DB))
+	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/clock_trunks.tcl flow/hold_trunks.py scripts/check_rules.py flow/extract.tcl flow/extraction.tcl flow/clock_gates.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(RULES_DIR)/clock_routing.tcl $(ROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/eco.tcl,$(ECO_DB))
 	@cat $(BUILD_DIR)/reports/eco_metrics.txt $(BUILD_DIR)/reports/eco_timing_metrics.txt
 
 finish: eco

@@ -4,20 +4,29 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
 set_thread_count $threads
 read_corners
-read_db $build/6_1_trunks.odb
+# Hold the clock trunks, which the stage before routed alone on met3 and met4, as special wiring while the signals
+# route: the router rips up a regular net wherever it mends a marker, and route_18's route took 81 of the 267 trunks
+# onto met1 and met2 so, in 256 pieces (rule a), where the trunk stage had left none (runs/route18.rst).
+exec [info nameofexecutable] -python -no_splash -no_init -exit $root/flow/hold_trunks.py $build/6_1_trunks.odb \
+  $build/6_1_held.odb $build/route_held.txt >@ stdout 2>@ stderr
+read_db $build/6_1_held.odb
+file delete $build/6_1_held.odb
 set block [ord::get_db_block]
+source $root/flow/clock_trunks.tcl
 set ::clock_tree_built 1
 read_flow_constraints
 source $platform_dir/setRC.tcl
 source $root/flow/layer_rc.tcl
 set_layer_parasitics $corners
 
-# Route signals on met1 to met4 along the global guides. The clock trunks stand routed on met3 and met4 from the
-# stage before, and the router keeps their wires but where it must mend a marker. The reserved met4 tracks are
+# Route signals on met1 to met4 along the global guides, around the held trunks. The reserved met4 tracks are
 # obstructions in the database, so the router leaves them empty.
 set_routing_layers -signal $signal_layers
 detailed_route -droute_end_iter $route_iterations -or_seed $route_seed \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+
+# Give the trunks their routed wires back.
+puts "route: [release_trunks $block $build/route_held.txt] clock trunks released"
 
 # Count the antenna violations on the routed wires. The ECO stage repairs them together with timing, because each
 # repair that changes nets costs the router about a whole route on this design.

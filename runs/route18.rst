@@ -229,8 +229,32 @@ record:
      - 0 / 1
      - 6
      - 19 diodes; 19 cells on 27 nets; 11 stray trunks
-     - running at the last record
+     - 725; 156; 79
+     - 0
+     - 10.7
+   * - 5
+     - +0.004 / +0.098
+     - 0 / 1
+     - 1
+     - 4 diodes; 4 cells on 12 nets; 9 stray trunks
+     - 161; 69; 65
+     - 0
+     - 7.2
+   * - 6 (timing)
+     - +0.005 / +0.100
+     - 7 / 1
+     - 0
+     - 3 cells on 10 nets; no clock cell strengthened; 1 stray trunk
+     - 4; 10; 10
+     - 0
+     - 7.1
+   * - 7 (figures only)
+     - +0.066 / +0.100
+     - 0 / 1
+     - 0
+     - none: the last round of six had run
      -
+     - 0
      -
 
 Round 3's skew step read clk at 0.600 ns at ss on round 2's extraction (3.090 to
@@ -247,3 +271,84 @@ with the other nets, and to 11 after round 2, whose trunk pass ran.
 After the timing round 3 no pin stood over the slew limit at ss (19 before it), one
 capacitance pin remained, setup stood at +0.004 ns and hold at +0.100 ns, and the
 rerouted nets had 6 new antenna nets, which round 4 was mending at the last record.
+
+The session ended during round 4. The next session found the build folder on the same
+machine and took the stage up with ``ECO_RESUME=3 make signoff NUM_THREADS=12
+SIGNOFF_THREADS=12`` from a checkout at 25787cc, whose flow files equal c652f8e's; round
+3's database stood, round 4's did not. Rounds 4 to 7 took 24 minutes. Round 6's skew step
+read clk at 0.548 ns at ss (3.098 to 3.646 ns), under its 0.55 ns bound, and ring_clk at
+0.390 ns, so it strengthened no cell. The ECO stage ended with setup +0.066 ns and hold
++0.100 ns at ss on its own extraction, no slew pin, no antenna net, no router marker, and
+one capacitance pin: ``u_mem_field.u_field_1.u_macro/dout0[8]``, which every timing round
+left standing.
+
+Sign-off of ``signoff_route18``
+-------------------------------
+
+``signoff run`` (1.6d) on the final database took 1,008 s on 12 threads:
+
+``SIGNOFF FAIL ifrane_bve (not signed off): 27 passed; failed: clocks; open: electrical,
+rebuilt, record; not applicable: frozen, levels, faults``
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass: setup +0.060 ns at ss (``u_sad_array.group_sum[22]`` to ``sub_sum[11]``),
+       +2.006 ns at tt, +2.737 ns at ff; hold +0.501 ns at ss, +0.192 ns at tt,
+       +0.098 ns at ff; shift mode setup +14.959 ns, hold as func
+   * - electrical
+     - open: one pin over its capacitance limit, ``u_field_1`` ``dout0[8]`` 29.5 fF at
+       ss and 28.64 fF at tt against 27.56 fF; no slew pin
+   * - clocks
+     - every item passed (clock pin slew 143.3 ps at tt against 150 ps); the check
+       failed only on the pending row ``ifrane_bve:clocks``, under which nothing failed
+       any more
+   * - antenna, routing, drc, lvs
+     - pass
+   * - rebuilt
+     - open: the committed views are ``signoff_route17``'s, and 958 and 962 Liberty
+       entries differ from this run's
+   * - record
+     - open: no ``runs/signoff.csv``
+   * - all others
+     - pass
+
+The capacitance pin drives 26 fF of met4 up the macro's west edge to ``wire24338``, a
+buf_4 placed 112 um from the pin, and an antenna diode beside that buffer: the wire
+buffer that repair put on the net at global routing stands far from the pin, and
+``repair_design`` on the routed database left the pin in each timing round. The ECO
+timing rounds now move such a buffer beside the pin and take the net's diodes off
+(``pull_macro_output_loads`` in ``flow/eco.tcl``, bd772a3). On a copy of round 3's
+database the step moved ``wire24338`` from (2345.54, 560.32) to (2345.54, 448.80) um,
+next to the pin at y = 451 um, and the placement that followed moved no other cell.
+
+The project's own checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset check on the final netlist
+     - pass, no control output unknown in 1,000 clk cycles after reset
+   * - scan shift and capture simulation
+     - pass, 20 chains hold all 9,670 scan flops
+   * - floorplan check
+     - pass
+   * - views read back (both corners)
+     - pass; fs outputs' setup slack +0.139 ns at ss
+   * - clock report
+     - pass: clk 0.548 ns at ss (3.098 to 3.646 ns), 0.211 ns at ff; ring_clk 0.390
+       and 0.139 ns; frame-store port registers 1.947 to 2.067 ns at ss
+   * - rule check
+     - fail: rule a 172, rule b 0, rule c 0
+
+Rule a: the 172 pieces lie on 74 trunks, all under 20 um and 170 of them under 5 um; 26
+sit at antenna diodes, 62 at tree cell inputs, 41 at tree cell outputs and 43 between
+pins. The route stage had left 256 pieces on 81 trunks, and the trunk stage before it
+none, so the detailed router makes them where it rips up trunks to mend its markers. The
+route stage and the ECO signal passes now hold the routed trunks as special wiring, which
+the router does not rip up (``flow/hold_trunks.py``).
