@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and the plan, and a second set of cases was worked through the plan later. The changes
 to the floorplan (DR16 to DR18, and the row strips that now fix DR17 and DR18) and to the
 clock tree (DR19 to DR24) had the same review, and so had the floorplan change of DR35 and
-the clock changes of DR39 and DR42. DR25 to DR34, DR36 to DR38, DR40, DR41 and DR43 to DR46 come from runs
+the clock changes of DR39 and DR42. DR25 to DR34, DR36 to DR38, DR40, DR41 and DR43 to DR48 come from runs
 of the flow and had no separate review. Each row
 gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. The bench runs named here are the ``+test=`` runs of
@@ -495,9 +495,12 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        met2 piece over 5 um so that they are routed so again. With the other changed
        nets' old wires kept instead, the first pass stood at 17,161 violations after
        iteration 2 (``runs/signoff_route17.rst``).
-     - the ECO rounds of ``signoff_route18`` (``runs/route18.rst``), with the rule
-       check and the sign-off electrical check on their result; not yet finished at
-       the last record
+     - the ECO rounds of ``signoff_route18`` (``runs/route18.rst``): no slew pin at
+       sign-off, and rule a from 256 pieces after the route stage to 172 at sign-off,
+       all under 20 um; the route stage and the ECO signal passes now also hold the
+       routed trunks as special wiring (``flow/hold_trunks.py``), which a trial of the
+       route's first iteration on ``route_18``'s trunk database left at 0 pieces, not
+       yet run in a whole ``make signoff``
    * - DR46
      - In one OpenROAD session the detailed router carried state from one ECO round's
        route into the next: the same 22 diodes on 16 nets gave 2,502 violations after
@@ -525,5 +528,19 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        no register below that cell is more than 0.1 ns earlier than that bound, a
        master step a pass for up to three passes.
      - trial on ``route_18``'s tree stage database with a 0.45 ns limit: 14 cells, clk
-       from 0.479 to 0.417 ns on the estimate (``runs/route18.rst``); the timing rounds
-       of ``signoff_route18`` and its clock report, not yet run at the last record
+       from 0.479 to 0.417 ns on the estimate (``runs/route18.rst``); round 3 of
+       ``signoff_route18`` took clk from 0.600 to 0.563 ns, and its clock report read
+       0.548 ns at ss and 0.211 ns at ff on the final database
+   * - DR48
+     - A wire buffer that repair put on an SRAM read-data net at global routing can
+       stand far from the pin: ``u_field_1``'s ``dout0[8]`` drove 26 fF of met4 up the
+       macro's edge to a buf_4 112 um away, and read 29.5 fF at ss against the pin's
+       27.56 fF limit at sign-off of ``signoff_route18``. ``repair_design`` on the
+       routed database left it in each of the ECO stage's timing rounds.
+     - minor
+     - The ECO timing rounds move the single buffer that an SRAM output pin over its
+       capacitance limit drives to the free sites beside the pin, and take the
+       antenna diodes off the pin's net, whose wire becomes a short stub.
+     - trial on round 3 of ``signoff_route18``: the buffer moved from 112 um to 6 um
+       from the pin, and the placement moved no other cell (``runs/route18.rst``); not
+       yet run in a whole ``make signoff``

@@ -352,3 +352,31 @@ pins. The route stage had left 256 pieces on 81 trunks, and the trunk stage befo
 none, so the detailed router makes them where it rips up trunks to mend its markers. The
 route stage and the ECO signal passes now hold the routed trunks as special wiring, which
 the router does not rip up (``flow/hold_trunks.py``).
+
+Trial: trunks held as special wiring
+------------------------------------
+
+On a copy of ``route_18``'s trunk database (``6_1_trunks.odb``), the 267 routed trunks
+were made special nets, each with one special box for every segment and via of its
+routed wire; the routed wires were detached from their nets and kept in the block, the
+guides set aside. The detailed router then ran its iteration 0 on 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - trunk pins left connected
+     - 69,803 violations after iteration 0, then a crash on writing the access points
+       back (signal 11 in ``dbITerm::setAccessPoint``), as the ECO trunk pass had met
+       with hidden nets made special (DR45)
+   * - trunk pins disconnected meanwhile (1,262 pins)
+     - 69,813 violations after iteration 0 (68,675 in ``route_18``'s route); with the
+       pins connected again and the wires attached, all 267 trunk wires equal those
+       of the trunk database, and the rule check's rule a count on the result is 0
+
+A round trip of ``flow/hold_trunks.py`` and ``release_trunks`` on the trunk database,
+without routing, gave back the same pins, dont-touch flags, guide counts and wire
+lengths on all 52,503 nets. The route stage (5438ce7) and the ECO signal passes now do
+this; a whole ``make signoff`` at 5438ce7 started from an empty build folder at
+03:34 UTC.

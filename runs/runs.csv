@@ -206,3 +206,7 @@ skew_cts18,trial: ECO skew step on route_18's tree stage database at a 0.45 ns t
 trunkpass_18,trial: ECO trunk pass on round 1 of signoff_route18 with the other changed nets hidden (port disconnected: signal 11 on reading the design; port net in view: 1420 566 486 violations after iterations 0 to 2),,,,,486,,,,c652f8e,route18.rst
 ci_a35df59,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route18; 18 min 17 s),,,,,,,,,a35df59,ci.rst
 eco_18_rounds,ECO stage of signoff_route18 through round 3 (antenna nets 120 then 6 then 0; round 1 trunk pass failed on DRT-0222; timing round 3: 44 clock cells strengthened and 113 cells on 276 nets; after it 0 slew pins and 1 capacitance pin at ss and 6 new antenna nets; round 4 running at the record),0.004,,0.100,,0,,,,c652f8e,route18.rst
+eco_18,ECO stage of signoff_route18 taken up after round 3 (rounds 4 to 7 in 24 minutes; 0 antenna nets; 0 slew pins; 1 capacitance pin left; clk skew 0.548 ns at ss in round 6),0.066,,0.100,,0,,,,c652f8e,route18.rst
+signoff_route18,sign-off of signoff_route18 (SIGNOFF FAIL: clocks on a stale pending row; open electrical with 1 capacitance pin; rebuilt; record; DRC LVS routing antenna pass; rule a 172 b 0 c 0; clock report 0.548 ns clk at ss; scan sim and reset check pass),0.060,,0.098,,0,,,,c652f8e,route18.rst
+capmove_18,trial: ECO step moving the buffer of u_field_1 dout0[8] beside the pin on round 3 of signoff_route18 (from 112 um away to beside the pin; no other cell moved),,,,,,,,,bd772a3,route18.rst
+hold_18,trial: route iteration 0 on route_18's trunk database with the 267 trunks held as special wiring (69813 violations after iteration 0; all trunk wires unchanged; rule a 0),,,,,69813,,,,5438ce7,route18.rst

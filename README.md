@@ -10,13 +10,13 @@ level-0 block goes to the interpolator. The block is built in sky130
 (sky130_fd_sc_hd cells and ten sky130_sram_2kbyte_1rw1r_32x512_8 macros) at 80 MHz,
 as one flat level named `ifrane_bve`.
 
-![Routed layout](runs/signoff_route17.png)
+![Routed layout](runs/signoff_route18.png)
 
-The picture shows the final, filled database of `signoff_route17` (cae8365,
-`runs/signoff_route17.rst`), drawn by `scripts/layout_picture.py`: the two rows of SRAMs,
-the logic column from north to south and the spine from west to east, the cells coloured
-by unit, the clock trunks, and the reserved met4 tracks. The placement with the flops
-coloured by unit is in `runs/place.png` (`place_8`).
+The picture shows the final, filled database of `signoff_route18` (`runs/route18.rst`),
+drawn by `scripts/layout_picture.py`: the two rows of SRAMs, the logic column from north
+to south and the spine from west to east, the cells coloured by unit, the clock trunks,
+and the reserved met4 tracks. The placement with the flops coloured by unit is in
+`runs/place.png` (`place_8`).
 
 ## State
 
@@ -24,32 +24,27 @@ The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/speci
 After the freeze, an RTL change needs a reason from a report, a review or a failing test.
 The RTL passes its testbench.
 
-The latest sign-off run, `signoff_route17` (`runs/signoff_route17.rst`), is a whole
-`make signoff` on `route_17` (ed3b406's flow, `runs/route17.rst`), with its ECO stage
-taken up after round 2 at cae8365. Its four ECO rounds closed the antennas, 134, 16, 12,
-1 and then 0 nets, and left no router marker. `signoff` reads setup +0.009 ns and hold
-+0.067 ns, and DRC, LVS, IR drop, equivalence, the gate-level bench and the antenna
-check pass. It is **SIGNOFF FAIL**: `routing` and `antenna` fail only because their
-pending rows have nothing left under them, and slew and capacitance (30 and 2 pins at
-ss), clock pin slew at tt (15 of 9,684 pins, worst 170 ps), the views and the record
-stay open. The four rounds went to antennas and left no timing round, and one antenna
-round routed the clock trunk `ring_clk_level_3_1_repeat_1_net` on met1, whose loads read
-0.887 ns at ss (DR45). The rule check reads rule a 410, rule b 0 and rule c 0, and the
-clock report fails with 0.624 ns of skew on clk at ss (0.230 ns at ff). The ECO stage now
-runs each round in a session of its own (DR46), routes each round's changed clock trunks first
-on met3 and met4 alone with the other changed nets hidden (DR45), allows six rounds, and
-strengthens the tree cells above the latest registers where the skew nears its limit (DR47).
+The latest sign-off run, `signoff_route18` (`runs/route18.rst`), is a whole `make
+signoff` from an empty build folder: its stages up to the route ran at a1059b6 and
+6ba1a98, and its ECO stage at c652f8e's scripts, taken up after round 3 in a new session
+from a checkout at 25787cc. Its six ECO rounds took the antenna nets from 120 to 0 and left
+no router marker, no slew pin and setup +0.066 ns on their own extraction. `signoff`
+reads setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC, LVS,
+routing, antennas, IR drop, equivalence, the gate-level bench and the clock checks pass,
+with clock pin slew at 143.3 ps at tt. It is **SIGNOFF FAIL**: `clocks` fails only
+because its pending row had nothing left under it (the row is now gone), and one SRAM
+read-data pin over its capacitance limit (29.5 fF against 27.56 fF), the views and the
+record stay open. Of the project's own checks, the clock report (0.548 ns on clk at ss,
+0.211 ns at ff), the scan simulation, the four-state reset check on the final netlist, the
+floorplan check and the views read-back pass; the rule check fails on rule a with 172
+short met1 and met2 pieces on clock trunks, rule b and rule c at 0.
 
-A new whole `make signoff` from an empty build folder, `signoff_route18`
-(`runs/route18.rst`), was in its ECO stage when this was recorded. Its stages repeated
-`route_17`'s figures up to the route; its route stage tried an antenna probe (the router's
-iterations 0 to 3 first, and diodes for the antennas of those wires), which left 120
-antenna nets against 134, 116 of them clean on the probe's wires, so the probe does not
-predict them. The route took 107 minutes, and the stage 144 with the probe. Its ECO rounds
-took the antenna nets from 120 to 6 to 0 in 61 minutes with no router marker left, and
-its first timing round, with the skew step reading clk at 0.600 ns at ss and taking it to
-0.563 ns, left no slew pin at ss (19 before it), 1 capacitance pin, setup +0.004 ns and 6
-new antenna nets, which round 4 was mending at the record.
+Two changes since then wait for a whole run: the ECO timing rounds move the buffer of an
+SRAM output pin over its capacitance limit beside the pin (bd772a3), and the route stage
+and the ECO signal passes hold the routed clock trunks as special wiring, which the
+detailed router cannot rip up (5438ce7; a trial of the route's first iteration kept all
+267 trunks clean, against 256 rule a pieces after `route_18`'s route). The antenna probe
+of `route_18` is gone from the route stage (bd772a3).
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -58,7 +53,7 @@ figure. The table gives each target with the latest figure and the run that made
 | 1080p frame | 1,333,333 cycles | 959,854 cycles (32 lanes) | bench `workload` in `ci_a595360`, a595360 | closed |
 | level-0 block rate | 370 cycles at 32 lanes | 351.9 cycles | bench `workload` in `ci_5255ddf`, 5255ddf | closed |
 | bench runs | all pass, 40 s together | 8 of 8, 38.5 s of simulation | `ci_a595360`, a595360 | closed |
-| bench on the final netlist | every run from 3 random starts and all ones | all 16 items of the sign-off `gatesim` check on the final netlist | `signoff_route17`, cae8365 | closed |
+| bench on the final netlist | every run from 3 random starts and all ones | all 16 items of the sign-off `gatesim` check on the final netlist | `signoff_route18`, c652f8e | closed |
 | mutants | 26 of 30, 14 of 20 in control | 100% and 85% in control (30 of 30, 17 of 20) | `ci_a595360`, a595360 | closed |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `ci_a595360`, a595360 | closed |
 | cells at synthesis | about 37,000 | 39,703 (37,460 without buffers and ties) | `ci_a595360`, a595360 | closed, within the 1.5 times that sign-off allows |
@@ -68,14 +63,14 @@ figure. The table gives each target with the latest figure and the run that made
 | scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `make signoff` chain at 7bf0495 on `place_15` | closed |
 | setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | +0.015 ns | `cts_24`, ed3b406 | closed |
 | hold after the clock tree, ss and ff | 0 ns or better | +0.488 ns and +0.100 ns | `cts_24`, ed3b406 | closed before routing |
-| clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.938 to 2.063 ns (extracted parasitics) | clock report of `signoff_route17`, cae8365 | closed |
-| skew | 0.6 ns | 0.624 ns (clk) and 0.503 ns (ring_clk) at ss, 0.230 and 0.173 ns at ff (extracted parasitics, register clock pins, no derates) | clock report of `signoff_route17`, cae8365 | open: clk at ss, 24 ps over; 0.607 ns on the route stage's extraction of `route_17` |
-| port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | port registers pass; clock pin slew 170.06 ps at tt on 15 of 9,684 pins (96 pins and 289.56 ps in `signoff_route16`) | `signoff_route17`, cae8365 | open |
+| clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.947 to 2.067 ns (extracted parasitics) | clock report of `signoff_route18`, c652f8e | closed |
+| skew | 0.6 ns | 0.548 ns (clk) and 0.390 ns (ring_clk) at ss, 0.211 and 0.139 ns at ff (extracted parasitics, register clock pins, no derates) | clock report of `signoff_route18`, c652f8e | closed |
+| port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | port registers 0.303 ns at most; clock pin slew 143.3 ps at tt | `signoff_route18`, c652f8e | closed |
 | global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_27`, ed3b406 | closed |
 | setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.043 ns and +2.696 ns; hold +0.415 ns and +0.074 ns; no slew pin on the estimate | `groute_27`, ed3b406 | setup short of its margin; hold closed |
-| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, DR43); the ECO rounds took them to 0; 120 after `route_18`'s route with an antenna probe, which predicted 4 of them, and 6, then 0 after its first two ECO rounds | `groute_27`, ed3b406; `signoff_route17`, cae8365; `route_18`, 6ba1a98; `signoff_route18` ECO rounds 1 and 2, eda86dc and c652f8e | open at global routing; closed at sign-off |
-| detailed routing violations | 0 | 1 (a met1 short) after the route stage's 30 iterations in 193 minutes; 0 after the ECO rounds, and sign-off's routing check finds none; 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes, 0 after each of its ECO rounds 1 to 3 | `route_17`, ed3b406; `signoff_route17`, cae8365; `route_18`, 6ba1a98; `signoff_route18`, c652f8e | closed at sign-off |
-| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_17`: setup +0.009 ns and hold +0.067 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; IR drop 0.02% on VDD (worst 0.365 mV), power 134.3 mW; 30 slew pins and 2 capacitance pins at ss; rule a 410, rule b 0, rule c 0 | `signoff_route17`, cae8365 | open: slew, capacitance, rule a |
+| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, 120 in `route_18`, DR43); the ECO rounds took them to 0 (six rounds in `signoff_route18`) | `groute_27`, ed3b406; `signoff_route18`, c652f8e | open at global routing; closed at sign-off |
+| detailed routing violations | 0 | 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes; 0 after each of its ECO rounds, and sign-off's routing check finds none | `route_18`, 6ba1a98; `signoff_route18`, c652f8e | closed at sign-off |
+| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0 | `signoff_route18`, c652f8e | open: capacitance, rule a |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
 ## Building and testing
@@ -126,32 +121,28 @@ rebuild, and a copy made by every `make views` would always match.
 
 ## Open items
 
-- Slew and capacitance (`signoff_route17`): 30 pins over the slew limit at ss, the worst
-  on `ring_clk_level_2_*`, whose trunk an ECO antenna round routed on met1 (DR45), and 2
-  SRAM read-data pins over their capacitance limit. The ECO stage's four rounds all went
-  to antennas, so no timing round ran. The stage now allows six rounds, routes changed
-  clock trunks on met3 and met4 alone first, and reroutes trunks with met1 or met2 pieces.
+- Capacitance (`signoff_route18`): `u_field_1`'s `dout0[8]` drives 26 fF of met4 to a
+  buffer 112 um from the pin and reads 29.5 fF at ss against 27.56 fF; `repair_design`
+  left it in every timing round. The ECO timing rounds now move such a buffer beside the
+  pin (bd772a3); a trial on round 3's database moved it to the pin, and no whole run has
+  used it yet.
 - Antennas at global routing. The global router's check misses most nets that the
   detailed router breaks, because the detailed router takes parts of met3 runs on met4
-  and the gate's piece then loses the driver's diffusion credit (DR43,
-  `runs/route17.rst`). The ECO rounds close them (134 nets to 0 in `signoff_route17`),
-  at 83.5, 59.4, 41.0 and 12.5 minutes a round. Neither a larger global-route margin, nor
-  a bound from the guides, nor an antenna probe after the router's iteration 3
-  (`route_18`: 120 nets, 4 of them among the probe's 109) picks these nets out before
-  the route; the probe is still in the route stage, where it costs 37 minutes.
-- Clock skew: 0.624 ns on clk at ss in `signoff_route17`, 24 ps over the clock report's
-  0.6 ns limit (0.607 ns on the route stage's extraction, 0.496 ns in `route_16` before the
-  level-3 repeaters of DR42). The latest registers are on the `u_sad_array` leaves
-  `clk_leaf_38` to `clk_leaf_41` and the earliest on `u_band_0`'s write-data registers.
-- Clock pin slew at tt: 15 pins over 150 ps in `signoff_route17` (96 in
-  `signoff_route16`), which the ECO timing round's cell strengthening (DR44) has not yet
-  reached. The 10 SRAM clock pins read 0.184 to 0.288 ns at tt behind delay cells with no
-  stronger master; the sign-off count covers register clock pins only.
-- Rule a: 410 pieces in `signoff_route17` (255 after the route stage): short met1 and met2
-  pieces between delay cells and the clock gates that they feed on level-1 clock nets,
-  and the trunks that the ECO rounds routed with the other nets.
-- The views in `views/` come from `signoff_route17`, whose ECO stage was taken up after
-  its round 2; no clean rebuild has made them, so `[[rebuilt]]` stays open.
+  and the gate's piece then loses the driver's diffusion credit (DR43). The ECO rounds
+  close them (120 nets to 0 in `signoff_route18`, in 61 minutes over two rounds). Neither
+  a larger global-route margin, nor a bound from the guides, nor an antenna probe after
+  the router's iteration 3 (`route_18`: 120 nets, 4 of them among the probe's 109) picks
+  these nets out before the route, and the probe is gone from the route stage.
+- Rule a: 172 pieces in `signoff_route18` (256 after its route stage, none after its trunk
+  stage), all short met1 and met2 pieces that the detailed router made where it ripped
+  up trunks to mend markers, or that the ECO trunk passes left at pins. The route stage
+  and the ECO signal passes now hold the trunks as special wiring (5438ce7), not yet run
+  in a whole `make signoff`.
+- The 10 SRAM clock pins read 0.184 to 0.288 ns of slew at tt (`route_16`) behind delay
+  cells with no stronger master; the sign-off count covers register clock pins only, so
+  this is a listed weakness.
+- The views in `views/` come from `signoff_route17`; no clean rebuild has made them, so
+  `[[rebuilt]]` stays open.
 - Run time. The route stage took 158 minutes on 12 threads in `route_16` and 193 minutes
   in `route_17`, with CI beside it for its last 36, on the machine of those runs. On the
   machine of `route_18` the stages up to the route ran about twice as fast (tree 302 s,
