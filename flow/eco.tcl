@@ -363,6 +363,7 @@ set eco_slew_margin 10
 set eco_setup_margin 0.05
 set db $build/6_route.odb
 regexp -line {^router_markers (\d+)} [read [open $reports/route_metrics.txt]] -> markers
+set marker_report $reports/route_drc.rpt
 set first_round 1
 
 # A later round's session adds its figures to eco_rounds.txt. A stage resumed by ECO_RESUME says so in its log and in
@@ -371,6 +372,7 @@ if {$resume ne ""} {
   set first_round [expr {$resume + 1}]
   set db $build/eco/round$resume.odb
   set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$resume.rpt]]]
+  set marker_report $reports/eco_drc_$resume.rpt
   puts "eco: round $first_round from [file tail $db], with $markers router violations left"
   set round_figures [open $reports/eco_rounds.txt a]
 } else {
@@ -552,11 +554,13 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
     set route_in $pre
   }
   # The signal pass holds the routed clock trunks as special wiring (flow/hold_trunks.py), as the route stage does, so
-  # that the router cannot take them onto met1 and met2 where it mends its markers.
+  # that the router cannot take them onto met1 and met2 where it mends its markers. A trunk that a marker left by the
+  # last route names stays free, so that the router can mend that marker by moving it.
   set held_db $build/eco/round${round}_held.odb
   set held $build/eco/round${round}_held.txt
+  set free_markers [expr {$markers && [file exists $marker_report] ? [list $marker_report] : {}}]
   exec [info nameofexecutable] -python -no_splash -no_init -exit $root/flow/hold_trunks.py $route_in $held_db $held \
-    >@ stdout 2>@ stderr
+    {*}$free_markers >@ stdout 2>@ stderr
   exec env ECO_ROUTE_MODE=signals ECO_ROUTE_IN=$held_db ECO_ROUTE_HELD=$held ECO_ROUTE_OUT=$db ECO_ROUND=$round \
     ECO_ROUTE_LATER=$build/eco/round${round}_later.txt [info nameofexecutable] -no_init -exit -threads $threads \
     $root/flow/eco_route.tcl >@ stdout 2>@ stderr
