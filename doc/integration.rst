@@ -6,10 +6,11 @@ of 2,805.54 x 1,754.20 um with ten SRAMs, clocked by ``clk`` at 80 MHz and ``rin
 at 20 MHz. Its ports, registers and protocols are specified in :doc:`interface`, and its
 function in :doc:`specification`.
 
-The block is not signed off. ``make signoff`` at cae8365 on ``route_17``
-(``signoff_route17``) passes setup, hold, DRC, LVS, antennas and IR drop, and leaves slew
-and capacitance, clock pin slew at tt, the clock skew at ss and rule a of the
-manufacturability rules open; the README lists each with its figure.
+The block is not signed off. The latest whole ``make signoff``, ``signoff_route18``
+(``runs/route18.rst``), passes setup, hold, DRC, LVS, antennas, IR drop, the clock checks
+and the clock skew, and leaves one SRAM read-data pin over its capacitance limit and
+rule a of the manufacturability rules open; the README lists each with its figure. The
+committed views and the port figures below are still those of ``signoff_route17``.
 You should treat every view as preliminary until the README says that the block is
 signed off. Figures on this page name the run that made them.
 
