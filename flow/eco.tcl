@@ -555,16 +555,18 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   }
   # The signal pass holds the routed clock trunks as special wiring (flow/hold_trunks.py), as the route stage does, so
   # that the router cannot take them onto met1 and met2 where it mends its markers. A trunk that a marker left by the
-  # last route names stays free, so that the router can mend that marker by moving it.
+  # last route names is given back before the route, so that the router can mend that marker by moving it.
   set held_db $build/eco/round${round}_held.odb
   set held $build/eco/round${round}_held.txt
-  set free_markers [expr {$markers && [file exists $marker_report] ? [list $marker_report] : {}}]
+  set marker_file [expr {$markers && [file exists $marker_report] ? $marker_report : ""}]
   exec [info nameofexecutable] -python -no_splash -no_init -exit $root/flow/hold_trunks.py $route_in $held_db $held \
-    {*}$free_markers >@ stdout 2>@ stderr
-  exec env ECO_ROUTE_MODE=signals ECO_ROUTE_IN=$held_db ECO_ROUTE_HELD=$held ECO_ROUTE_OUT=$db ECO_ROUND=$round \
+    >@ stdout 2>@ stderr
+  exec env ECO_ROUTE_MODE=signals ECO_ROUTE_IN=$held_db ECO_ROUTE_HELD=$held ECO_ROUTE_MARKERS=$marker_file \
+    ECO_ROUTE_OUT=$db ECO_ROUND=$round \
     ECO_ROUTE_LATER=$build/eco/round${round}_later.txt [info nameofexecutable] -no_init -exit -threads $threads \
     $root/flow/eco_route.tcl >@ stdout 2>@ stderr
-  file delete $pre $trunks_db $held_db $held $held.guides $build/eco/round${round}_later.txt
+  file delete $pre $trunks_db $held_db $held $held.guides $held.free $held.free.guides $held.rest $held.rest.guides \
+    $build/eco/round${round}_later.txt
   set markers 0
   if {[file exists $reports/eco_drc_$round.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]

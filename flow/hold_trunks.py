@@ -5,18 +5,14 @@ The detailed router rips up and reroutes any regular net where it mends a marker
 met1 and met2 so (rule a): route_18's route stage left 256 pieces on 81 trunks, where its trunk stage had left none.
 Special wiring is fixed for the router. This script, run under OpenROAD's Python, gives each held net a special wire
 with one box for each segment and via of its routed wire, detaches the routed wire, which stays in the block, sets
-its guides aside, disconnects its cell pins, and marks the net special. release_trunks in flow/clock_trunks.tcl
-undoes it after the route.
+its guides aside, disconnects its cell pins, and marks the net special. release_trunks in flow/clock_trunks.tcl undoes it after the route.
 
-Usage: hold_trunks.py IN.odb OUT.odb TABLE [MARKERS]
+Usage: hold_trunks.py IN.odb OUT.odb TABLE
 The held nets are the routed clock trunks as scripts/check_rules.py traces them for rule a: the clock nets that drive
-a pin other than a clock pin of a flop, clock gate or SRAM, or an antenna diode. MARKERS, a detailed router's
-violation report, leaves the trunks that its markers name free, so that the router can mend those markers. TABLE
-gets one line per held net (name, wire id, box count, dont-touch flag, disconnected pins) and TABLE.guides its
-guides.
+a pin other than a clock pin of a flop, clock gate or SRAM, or an antenna diode. TABLE gets one line per held net
+(name, wire id, box count, dont-touch flag, disconnected pins) and TABLE.guides its guides.
 """
 
-import re
 import sys
 from pathlib import Path
 
@@ -27,19 +23,9 @@ from check_rules import clock_nets, is_sink  # noqa: E402
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) != 4:
         sys.exit(__doc__.split("\n\n")[-1])
     source, target, table = sys.argv[1:4]
-    named = set()
-    if len(sys.argv) == 5:
-        text = Path(sys.argv[4]).read_text()
-        markers = len(re.findall(r"^\s*violation type:", text, re.M))
-        sources = re.findall(r"^\s*srcs:(.*)$", text, re.M)
-        if len(sources) != markers:
-            sys.exit(f"hold_trunks: {sys.argv[4]} has {markers} markers and {len(sources)} source lines")
-        for line in sources:
-            # The report escapes brackets in net names, as the database does not.
-            named.update(item[4:].replace("\\", "") for item in line.split() if item.startswith("net:"))
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
     block = db.getChip().getBlock()
@@ -53,12 +39,8 @@ def main():
 
     held = []
     guides = []
-    free = 0
     for net in nets:
         if net.isSpecial() or net.getWire() is None:
-            continue
-        if net.getName() in named:
-            free += 1
             continue
         wire = net.getWire()
         swire = odb.dbSWire_create(net, "ROUTED")
@@ -110,8 +92,7 @@ def main():
         out.write("".join(line + "\n" for line in held))
     with open(table + ".guides", "w") as out:
         out.write("".join(line + "\n" for line in guides))
-    print(f"hold_trunks: {len(held)} routed clock trunks held as special wiring in {target}, {free} left free for "
-          f"the markers that name them")
+    print(f"hold_trunks: {len(held)} routed nets held as special wiring in {target}")
 
 
 if __name__ == "__main__":
