@@ -142,3 +142,8 @@ synthesis.
 
 Run ci_a35df59 ran on the machine of ``route_18``, on 3 threads beside the ECO stage of
 ``signoff_route18`` (12 threads), and passed in 18 minutes 17 seconds.
+
+Run ci_b438b2b ran on 3 threads beside the route stage of the whole ``make signoff`` at
+5438ce7 (12 threads) and a 3-thread trial of the ECO signal pass, and passed in 20
+minutes 47 seconds. The commits after it, to 86c1dd9, change the ECO stage's signal pass
+and documents, which the CI run does not reach.

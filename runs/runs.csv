@@ -210,3 +210,4 @@ eco_18,ECO stage of signoff_route18 taken up after round 3 (rounds 4 to 7 in 24 
 signoff_route18,sign-off of signoff_route18 (SIGNOFF FAIL: clocks on a stale pending row; open electrical with 1 capacitance pin; rebuilt; record; DRC LVS routing antenna pass; rule a 172 b 0 c 0; clock report 0.548 ns clk at ss; scan sim and reset check pass),0.060,,0.098,,0,,,,c652f8e,route18.rst
 capmove_18,trial: ECO step moving the buffer of u_field_1 dout0[8] beside the pin on round 3 of signoff_route18 (from 112 um away to beside the pin; no other cell moved),,,,,,,,,bd772a3,route18.rst
 hold_18,trial: route iteration 0 on route_18's trunk database with the 267 trunks held as special wiring (69813 violations after iteration 0; all trunk wires unchanged; rule a 0),,,,,69813,,,,5438ce7,route18.rst
+ci_b438b2b,CI on a clean checkout (pass; 3 threads; beside the route stage of the make signoff at 5438ce7; 20 min 47 s),,,,,,,,,b438b2b,ci.rst
