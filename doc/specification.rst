@@ -475,8 +475,11 @@ Manufacturability rules
 rule                                                        how it is met
 =========================================================== ===============================================
 clock nets above the last stage to flops, clock gates and   layer restriction on those nets in global
-macro pins use met3 and met4 only, apart from via stacks    routing, and a detailed route of those nets
-                                                            alone on met3 and met4 before the full route
+macro pins use met3 and met4 only, apart from via stacks    routing, a detailed route of those nets alone
+                                                            on met3 and met4 before the full route, and
+                                                            those wires held fixed as special wiring while
+                                                            the other nets route, in the full route and in
+                                                            the ECO rounds
 a cell with six or more signal pins keeps one empty site    placement padding on those masters, found
 on each side                                                from the Liberty pin lists
 one met4 track in four stays empty outside the SRAMs        routing blockages on every fourth met4 track,
