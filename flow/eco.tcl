@@ -358,7 +358,6 @@ proc net_pins {block} {
 # change go in rounds of their own.
 # eco_17 took four antenna rounds, which left no round for slew, so allow six.
 set eco_rounds 6
-set trunk_stray_limit 5
 set eco_slew_margin 10
 set eco_setup_margin 0.05
 set db $build/6_route.odb
@@ -499,20 +498,28 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
       dict set changed $name [$block findNet $name]
     }
   }
-  # Take the wires off the clock trunks that run on met1 or met2 for more than 5 um in one piece, so that they are
-  # routed again on the clock layers (rule a). The route stage left 31 such trunks in route_17, with pieces up to
-  # 50 um, where its router mended markers; eco_17, which routed trunks with the other nets, left 37, 3 of them over
-  # 50 um (182 um of met1 on ring_clk_level_3_1_repeat_1_net).
+  # Take the wires off the clock trunks that have a met1 or met2 piece longer than rule a's via stack pad, two pitches
+  # of the layer, as scripts/check_rules.py counts it, so that they are routed again on the clock layers. The route
+  # stage left 31 trunks with pieces over 5 um in route_17, where its router mended markers; eco_17, which routed
+  # trunks with the other nets, left 37, 3 of them over 50 um (182 um of met1 on ring_clk_level_3_1_repeat_1_net).
+  # With pieces over 5 um alone taken, signoff_route18 ended with 172 shorter pieces on 74 trunks; the trunk pass
+  # routed all 74 again on round 6's database with none left (runs/route18.rst).
   set stray 0
   set trunks [clock_trunks $block]
+  set tech [[ord::get_db] getTech]
   dict for {name net} $trunks {
     set longest [longest_segments $net {met1 met2}]
-    if {max([dict get $longest met1], [dict get $longest met2]) > $trunk_stray_limit * [$block getDbUnitsPerMicron]} {
-      dict set changed $name $net
-      incr stray
+    foreach layer {met1 met2} {
+      set metal [$tech findLayer $layer]
+      # The decoder gives centre lines; a piece's shape is one width longer.
+      if {[dict get $longest $layer] + [$metal getWidth] > 2 * [$metal getPitch]} {
+        dict set changed $name $net
+        incr stray
+        break
+      }
     }
   }
-  puts "eco: round $round: $stray clock trunks with met1 or met2 pieces over $trunk_stray_limit um"
+  puts "eco: round $round: $stray clock trunks with a met1 or met2 piece longer than two pitches"
 
   # Take the wires off the changed trunks now, and list the other changed nets, whose wires the route's first pass
   # takes off (see below).

@@ -380,3 +380,39 @@ without routing, gave back the same pins, dont-touch flags, guide counts and wir
 lengths on all 52,503 nets. The route stage (5438ce7) and the ECO signal passes now do
 this; a whole ``make signoff`` at 5438ce7 started from an empty build folder at
 03:34 UTC.
+
+Trial: the ECO trunk pass on the trunks that break rule a
+---------------------------------------------------------
+
+On a copy of round 6's database of ``signoff_route18``, the wires were taken off the 74
+trunks with rule a pieces (172 pieces), and the ECO trunk pass (``flow/eco_route.tcl``,
+mode ``trunks``, iterations 0 to 2 on met3 and met4) routed them again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - violations after iterations 0, 1, 2
+     - rule a pieces on the 74 trunks
+   * - other nets as they stand
+     - 1,461; 724; 706
+     - 0
+   * - also the 2,440 nets with met1 or met2 wires within 1.5 um of the trunks' pins
+       taken off and hidden
+     - 1,248; 302; 297
+     - 0
+
+The trunk pass alone leaves no rule a piece, so the pieces of ``signoff_route18`` came
+from the signal passes, which ripped up trunks to mend markers, and from the 5 um bound
+under which a trunk was not routed again. The ECO stage now routes again every trunk with
+a piece longer than rule a's via stack pad, and its signal passes hold the trunks
+(``flow/eco_route.tcl``); the neighbouring nets stay as they stand, since taking them off
+gained nothing on rule a.
+
+A trial of the signal pass on the final database of ``signoff_route18``, with 40 signal
+nets rerouted and the 267 trunks held, read 1,250, 1,169, 1,168, 122 and 39 violations
+after iterations 0 to 4 (3 threads, cut at iteration 4), and wrote the database with every
+trunk given back. The same trial with the trunk pins left connected stopped on DRT-0300
+(no preferred access point) after its iterations, and left 21 markers after iteration 5,
+each between a signal net and a held trunk; the ECO signal passes therefore give back
+before the route the trunks that the last route's markers name.
