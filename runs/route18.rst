@@ -412,7 +412,8 @@ gained nothing on rule a.
 A trial of the signal pass on the final database of ``signoff_route18``, with 40 signal
 nets rerouted and the 267 trunks held, read 1,250, 1,169, 1,168, 122 and 39 violations
 after iterations 0 to 4 (3 threads, cut at iteration 4), and wrote the database with every
-trunk given back. The same trial with the trunk pins left connected stopped on DRT-0300
+trunk given back. The same trial with the trunk pins left connected, and every cell's pin access
+wiped so that the router computed it anew, stopped on DRT-0300
 (no preferred access point) after its iterations, and left 21 markers after iteration 5,
 each between a signal net and a held trunk; the ECO signal passes therefore give back
 before the route the trunks that the last route's markers name.
