@@ -415,5 +415,5 @@ after iterations 0 to 4 (3 threads, cut at iteration 4), and wrote the database 
 trunk given back. The same trial with the trunk pins left connected, and every cell's pin access
 wiped so that the router computed it anew, stopped on DRT-0300
 (no preferred access point) after its iterations, and left 21 markers after iteration 5,
-each between a signal net and a held trunk; the ECO signal passes therefore give back
+20 of them between a signal net and a held trunk; the ECO signal passes therefore give back
 before the route the trunks that the last route's markers name.
