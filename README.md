@@ -39,12 +39,15 @@ record stay open. Of the project's own checks, the clock report (0.548 ns on clk
 floorplan check and the views read-back pass; the rule check fails on rule a with 172
 short met1 and met2 pieces on clock trunks, rule b and rule c at 0.
 
-Two changes since then wait for a whole run: the ECO timing rounds move the buffer of an
-SRAM output pin over its capacitance limit beside the pin (bd772a3), and the route stage
-and the ECO signal passes hold the routed clock trunks as special wiring, which the
-detailed router cannot rip up (5438ce7; a trial of the route's first iteration kept all
-267 trunks clean, against 256 rule a pieces after `route_18`'s route). The antenna probe
-of `route_18` is gone from the route stage (bd772a3).
+Changes since then: the ECO timing rounds move the buffer of an SRAM output pin over its
+capacitance limit beside the pin (bd772a3); the route stage and the ECO signal passes hold
+the routed clock trunks as special wiring, which the detailed router cannot rip up
+(5438ce7, 86c1dd9); the ECO rounds route again every trunk with a rule a piece (26784f2);
+and the antenna probe of `route_18` is gone from the route stage (bd772a3). A new whole
+`make signoff` from an empty build folder, `signoff_route19` (`runs/route19.rst`), has
+run them up to its route stage: the route left no rule a piece (256 in `route_18`), 4
+markers between signal nets and 219 antenna nets in 116 minutes, and its ECO stage was
+running at the last record.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -135,9 +138,9 @@ rebuild, and a copy made by every `make views` would always match.
   these nets out before the route, and the probe is gone from the route stage.
 - Rule a: 172 pieces in `signoff_route18` (256 after its route stage, none after its trunk
   stage), all short met1 and met2 pieces that the detailed router made where it ripped
-  up trunks to mend markers, or that the ECO trunk passes left at pins. The route stage
-  and the ECO signal passes now hold the trunks as special wiring (5438ce7), not yet run
-  in a whole `make signoff`.
+  up trunks to mend markers, or that the ECO rounds left on trunks with pieces under
+  5 um. With the trunks held, the route stage of `route_19` left none; its ECO stage and
+  sign-off had not finished at the last record.
 - The 10 SRAM clock pins read 0.184 to 0.288 ns of slew at tt (`route_16`) behind delay
   cells with no stronger master; the sign-off count covers register clock pins only, so
   this is a listed weakness.
@@ -145,8 +148,9 @@ rebuild, and a copy made by every `make views` would always match.
   `[[rebuilt]]` stays open.
 - Run time. The route stage took 158 minutes on 12 threads in `route_16` and 193 minutes
   in `route_17`, with CI beside it for its last 36, on the machine of those runs. On the
-  machine of `route_18` the stages up to the route ran about twice as fast (tree 302 s,
-  global route 356 s, trunk route 124 s) and the detailed router took 107 minutes.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`).
+  machine of `route_18` the stages up to the route took 22 minutes in `route_19`, its
+  route stage 116 minutes, and the ECO stage of `signoff_route18` about 2 hours over seven
+  rounds, with 17 minutes of sign-off after it.
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), and 20 min 47 s beside a route stage (`ci_b438b2b`).
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
