@@ -147,3 +147,6 @@ Run ci_b438b2b ran on 3 threads beside the route stage of the whole ``make signo
 5438ce7 (12 threads) and a 3-thread trial of the ECO signal pass, and passed in 20
 minutes 47 seconds. The commits after it, to 86c1dd9, change the ECO stage's signal pass
 and documents, which the CI run does not reach.
+
+Run ci_5eda6df ran on 3 threads beside the ECO stage of ``signoff_route19`` (12 threads)
+and passed in 17 minutes 54 seconds.

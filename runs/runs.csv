@@ -211,3 +211,4 @@ signoff_route18,sign-off of signoff_route18 (SIGNOFF FAIL: clocks on a stale pen
 capmove_18,trial: ECO step moving the buffer of u_field_1 dout0[8] beside the pin on round 3 of signoff_route18 (from 112 um away to beside the pin; no other cell moved),,,,,,,,,bd772a3,route18.rst
 hold_18,trial: route iteration 0 on route_18's trunk database with the 267 trunks held as special wiring (69813 violations after iteration 0; all trunk wires unchanged; rule a 0),,,,,69813,,,,5438ce7,route18.rst
 ci_b438b2b,CI on a clean checkout (pass; 3 threads; beside the route stage of the make signoff at 5438ce7; 20 min 47 s),,,,,,,,,b438b2b,ci.rst
+ci_5eda6df,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route19; 17 min 54 s),,,,,,,,,5eda6df,ci.rst
