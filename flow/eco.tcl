@@ -498,6 +498,26 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
       dict set changed $name [$block findNet $name]
     }
   }
+  # Take the wires off the signal nets that a marker of the last route names, so that they are routed anew: a short
+  # between two signal nets that route_19's route stage left stood through its ECO round 1, whose router mended
+  # around it.
+  set marked 0
+  if {$markers && [file exists $marker_report]} {
+    foreach line [regexp -all -inline -line {^\s*srcs:.*$} [read [open $marker_report]]] {
+      foreach item [lrange [split [string trim $line]] 1 end] {
+        if {![string match net:* $item]} continue
+        # The report names a net as the database does, bus brackets escaped.
+        set net [$block findNet [string range $item 4 end]]
+        if {$net eq "NULL"} {
+          error "eco: round $round: $marker_report names net [string range $item 4 end], which is not in the database"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
+        dict set changed [$net getName] $net
+        incr marked
+      }
+    }
+  }
+  puts "eco: round $round: $marked nets that the last route's markers name routed anew"
   # Take the wires off the clock trunks that have a met1 or met2 piece longer than rule a's via stack pad, two pitches
   # of the layer, as scripts/check_rules.py counts it, so that they are routed again on the clock layers. The route
   # stage left 31 trunks with pieces over 5 um in route_17, where its router mended markers; eco_17, which routed

@@ -115,9 +115,9 @@ if {$mode eq "trunks"} {
     }
     foreach line $sources {
       foreach item [lrange [split [string trim $line]] 1 end] {
-        # The report escapes the brackets of net names, which the database does not.
+        # The report names a net as the database does, bus brackets escaped.
         if {[string match net:* $item]} {
-          dict set named [string map {\\ {}} [string range $item 4 end]] 1
+          dict set named [string range $item 4 end] 1
         }
       }
     }
