@@ -56,3 +56,21 @@ Route
 
 With the trunks held, the route stage leaves rule a at 0, and every marker that it
 leaves is between signal nets. It leaves more antenna nets, which the ECO rounds repair.
+
+ECO stage
+---------
+
+Round 1, an antenna round with 26784f2's scripts, started from setup -0.054 ns and hold
++0.072 ns at ss on the route's extraction, 2 slew and 1 capacitance pins and 219 antenna
+nets. It placed 602 diodes, changed 411 nets and routed 12 trunks in its trunk pass
+(693, 144 and 151 violations after iterations 0 to 2). Its signal pass, with the 267
+trunks held, went from 10,071 violations after iteration 0 to 1 after 30 iterations, in
+49.1 minutes for the round. The one marker left is the route stage's met1 short between
+``u_sad_array.difference[83]`` and ``u_sad_array.difference_carry[23]`` at (243.04,
+844.32) um, which no trunk touches. Round 2 started from setup -0.035 ns, hold
++0.066 ns, 15 slew and 2 capacitance pins and 21 antenna nets, placed 44 diodes, and its
+signal pass stood at that same marker from its iteration 6 on.
+
+The stage was stopped during round 2 and taken up after round 1 (``ECO_RESUME=1``) with
+5301d69's scripts, whose rounds route anew the signal nets that the last route's markers
+name. The rounds from 2 on therefore ran with those scripts.
