@@ -74,3 +74,12 @@ signal pass stood at that same marker from its iteration 6 on.
 The stage was stopped during round 2 and taken up after round 1 (``ECO_RESUME=1``) with
 5301d69's scripts, whose rounds route anew the signal nets that the last route's markers
 name. The rounds from 2 on therefore ran with those scripts.
+
+Round 2 of the resumed stage routed anew the two nets of the marker left by round 1, and
+ended with no marker after 23.1 minutes. Round 3, the first timing round, started from
+setup -0.052 ns, hold +0.067 ns, 32 slew and 2 capacitance pins and no antenna net. Its
+skew step read clk at 0.602 ns at ss (3.124 to 3.726 ns) and took it to 0.564 ns on the
+same wires; ring_clk read 0.371 ns. It strengthened 41 clock cells, changed 108 cells on
+226 nets, and moved ``wire24338`` beside ``u_field_1``'s ``dout0[8]``, with the one diode
+of that net taken off; 24 trunks went to its trunk pass. It was routing at the last
+record.

@@ -46,8 +46,10 @@ the routed clock trunks as special wiring, which the detailed router cannot rip 
 and the antenna probe of `route_18` is gone from the route stage (bd772a3). A new whole
 `make signoff` from an empty build folder, `signoff_route19` (`runs/route19.rst`), has
 run them up to its route stage: the route left no rule a piece (256 in `route_18`), 4
-markers between signal nets and 219 antenna nets in 116 minutes, and its ECO stage was
-running at the last record.
+markers between signal nets and 219 antenna nets in 116 minutes. Its ECO stage, taken
+up after round 1 with 5301d69's scripts, which route anew the nets that the last route's
+markers name, closed the antennas (219, 21, 0) and the last marker in two rounds, and its
+first timing round was running at the last record, from setup -0.052 ns at ss.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
