@@ -83,3 +83,7 @@ same wires; ring_clk read 0.371 ns. It strengthened 41 clock cells, changed 108 
 226 nets, and moved ``wire24338`` beside ``u_field_1``'s ``dout0[8]``, with the one diode
 of that net taken off; 24 trunks went to its trunk pass. It was routing at the last
 record.
+
+Round 3 ended after 22.7 minutes with no marker. Round 4 started from setup +0.020 ns,
+hold +0.100 ns, no slew or capacitance pin, 6 antenna nets, and no trunk with a rule a
+piece.

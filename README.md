@@ -49,7 +49,9 @@ run them up to its route stage: the route left no rule a piece (256 in `route_18
 markers between signal nets and 219 antenna nets in 116 minutes. Its ECO stage, taken
 up after round 1 with 5301d69's scripts, which route anew the nets that the last route's
 markers name, closed the antennas (219, 21, 0) and the last marker in two rounds, and its
-first timing round was running at the last record, from setup -0.052 ns at ss.
+first timing round took setup from -0.052 to +0.020 ns at ss and left no slew or
+capacitance pin, no marker and no trunk with a rule a piece; round 4 was mending 6
+antenna nets at the last record.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
