@@ -152,4 +152,4 @@ Run ci_5eda6df ran on 3 threads beside the ECO stage of ``signoff_route19`` (12 
 and passed in 17 minutes 54 seconds.
 
 Run ci_72462e0 ran on 3 threads beside the ECO stage of ``signoff_route19`` and passed in
-16m25.276s (minutes and seconds).
+16 minutes 25 seconds.

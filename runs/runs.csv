@@ -212,4 +212,4 @@ capmove_18,trial: ECO step moving the buffer of u_field_1 dout0[8] beside the pi
 hold_18,trial: route iteration 0 on route_18's trunk database with the 267 trunks held as special wiring (69813 violations after iteration 0; all trunk wires unchanged; rule a 0),,,,,69813,,,,5438ce7,route18.rst
 ci_b438b2b,CI on a clean checkout (pass; 3 threads; beside the route stage of the make signoff at 5438ce7; 20 min 47 s),,,,,,,,,b438b2b,ci.rst
 ci_5eda6df,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route19; 17 min 54 s),,,,,,,,,5eda6df,ci.rst
-ci_72462e0,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route19; 16m25.276s),,,,,,,,,72462e0,ci.rst
+ci_72462e0,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route19; 16 min 25 s),,,,,,,,,72462e0,ci.rst
