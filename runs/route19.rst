@@ -87,3 +87,7 @@ record.
 Round 3 ended after 22.7 minutes with no marker. Round 4 started from setup +0.020 ns,
 hold +0.100 ns, no slew or capacitance pin, 6 antenna nets, and no trunk with a rule a
 piece.
+
+``runs/route19.png`` is the route stage's database, unfilled, drawn by ``python3
+scripts/layout_picture.py build/ifrane_bve/6_route.odb build/ifrane_bve/rules/rules.json
+runs/route19.png``.

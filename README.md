@@ -78,6 +78,7 @@ figure. The table gives each target with the latest figure and the run that made
 | antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, 120 in `route_18`, DR43); the ECO rounds took them to 0 (six rounds in `signoff_route18`) | `groute_27`, ed3b406; `signoff_route18`, c652f8e | open at global routing; closed at sign-off |
 | detailed routing violations | 0 | 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes; 0 after each of its ECO rounds, and sign-off's routing check finds none | `route_18`, 6ba1a98; `signoff_route18`, c652f8e | closed at sign-off |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0 | `signoff_route18`, c652f8e | open: capacitance, rule a |
+| rule a after the route stage (clock trunks on met3 and met4 only) | 0 | 0 pieces with the trunks held during the route (256 in `route_18`); 0 trunks with a piece after ECO round 3 of `signoff_route19` | `route_19`, 5438ce7; `signoff_route19` round 3, 5301d69 | closed at the route and ECO round 3; open at sign-off until a whole run reaches it |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
 ## Building and testing
