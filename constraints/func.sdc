@@ -63,7 +63,7 @@ set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_in_data[*] ring_in_fra
 set_output_delay -clock ring_clk -max 25.0 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
 
-# Bound the reset inputs to one clk period, since they are asserted asynchronously and released through synchronizers.
+# Bound the reset inputs to one clk period, since the reset synchronizers sample them at clock edges.
 set_max_delay -ignore_clock_latency 12.5 -from [get_ports {rst_n ring_rst_n}]
 # Check no hold on the reset inputs, which have no clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

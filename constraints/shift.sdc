@@ -48,7 +48,7 @@ set_max_delay -ignore_clock_latency 50.0 -to $functional_outputs
 # Check no hold on the ignored functional outputs either.
 set_false_path -hold -to $functional_outputs
 
-# Bound the reset inputs to one shift period, since they are asserted asynchronously and released through synchronizers.
+# Bound the reset inputs to one shift period, since the reset synchronizers sample them and the bypass takes them to the reset pins.
 set_max_delay -ignore_clock_latency 50.0 -from [get_ports {rst_n ring_rst_n}]
 # Check no hold on the reset inputs, which have no clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

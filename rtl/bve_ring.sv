@@ -410,8 +410,8 @@ module bve_ring #(
   );
 
   // Bring in the ring domain's own reset rather than the pin. It lasts at least a
-  // ring_clk cycle however short the pin pulse, so the clk side always sees it before
-  // the ring side can answer a request again.
+  // ring_clk cycle, and a pin pulse that no ring_clk edge samples resets nothing, so
+  // the clk side always sees it before the ring side can answer a request again.
   bve_sync u_sync_ring_reset (
     .clk(clk),
     .reset_n(1'b1),

@@ -41,11 +41,7 @@ module ifrane_bve
   logic                 reset_n;
   logic                 ring_reset_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic                 port_run;
-  logic                 port_open;
   logic                 port_clear;
-  logic                 ring_port_run;
-  logic                 ring_port_open;
   logic                 ring_port_clear;
 
   // frame start and register ring
@@ -152,56 +148,26 @@ module ifrane_bve
   logic [1:0]           field_write_ready;
   logic [63:0]          occlusion_flags;
 
-  // Reset synchronisers
+  // Reset synchronisers and port clears
+  // Each domain samples its reset pin at clock edges. The port valid and ready registers
+  // clear through D at the second edge after the pin falls, and the domain's logic enters
+  // reset just after that edge, so every transfer that a port makes is taken by logic
+  // that is out of reset. The ports change only at clock edges.
   bve_reset_sync u_reset_sync_clk (
     .clk        (clk),
     .reset_in_n (rst_n),
     .scan_en    (scan_en),
-    .reset_n    (reset_n)
+    .reset_n    (reset_n),
+    .port_clear (port_clear)
   );
 
   bve_reset_sync u_reset_sync_ring (
     .clk        (ring_clk),
     .reset_in_n (ring_rst_n),
     .scan_en    (scan_en),
-    .reset_n    (ring_reset_n)
+    .reset_n    (ring_reset_n),
+    .port_clear (ring_port_clear)
   );
-
-  // Port clear
-  // The port valid and ready registers and the logic that drives them have no
-  // asynchronous reset, so a reset pin that falls between edges cannot change what
-  // the ports do at the next edge. The falling second stage lets the clear act at the
-  // second edge after the pin falls. The open flag holds it one edge longer after the
-  // pin rises, so that the ports stay low until the domain has left reset.
-  bve_sync #(
-    .FALLING_SECOND (1'b1)
-  ) u_sync_port_clk (
-    .clk     (clk),
-    .reset_n (1'b1),
-    .d       (rst_n),
-    .q       (port_run)
-  );
-
-  always_ff @(posedge clk) begin
-    port_open <= port_run;
-  end
-
-  assign port_clear = ~(port_run & port_open);
-
-  bve_sync #(
-    .FALLING_SECOND (1'b1)
-  ) u_sync_port_ring (
-    .clk     (ring_clk),
-    .reset_n (1'b1),
-    .d       (ring_rst_n),
-    .q       (ring_port_run)
-  );
-
-  always_ff @(posedge ring_clk) begin
-    ring_port_open <= ring_port_run;
-  end
-
-  assign ring_port_clear = ~(ring_port_run & ring_port_open);
 
   // Frame start input registers
   // Neither register has a reset. A frame start sampled in the first cycle after

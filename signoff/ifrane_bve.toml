@@ -106,20 +106,20 @@ from = ["u_ring.status_hold"]
 to = ["u_ring.ring_status"]
 reason = "status is held in the clk domain and taken by the ring side only on the synchronized request"
 
-# resets, asserted asynchronously and released through synchronizers
+# resets, sampled at clock edges through synchronizers that also drive the port clears
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync_clk.first_stage", "u_reset_sync_clk.second_stage", "u_sync_port_clk.first_stage"]
+to = ["u_reset_sync_clk.first_stage"]
 modes = ["func"]
-reason = "rst_n is released through the clk reset synchronizer, and its level is synchronized for the port state"
+reason = "rst_n is sampled by the clk reset synchronizer, whose stages assert and release the domain reset and the port clear at clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_reset_sync_ring.first_stage", "u_reset_sync_ring.second_stage", "u_sync_port_ring.first_stage"]
+to = ["u_reset_sync_ring.first_stage"]
 modes = ["func"]
-reason = "ring_rst_n is released through the ring reset synchronizer, and its level is synchronized for the port state"
+reason = "ring_rst_n is sampled by the ring reset synchronizer, whose stages assert and release the domain reset and the port clear at clock edges"
 
 [[crossing]]
 scheme = "reset"
