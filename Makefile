@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 
-.PHONY: help model-test cases cases-check bench mutants early check-floorplan xcheck scan-sim coverage ci signoff
+.PHONY: help model-test cases cases-check bench mutants early check-floorplan check-feeds xcheck scan-sim coverage ci signoff
 
 help:
 	@echo "make ci          CI: model self-test, cases, bench, mutants, flow through placement, early sign-off"
@@ -70,7 +70,11 @@ early: $(PLACE_DB)
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DB)
 
-ci: model-test cases-check bench coverage mutants ci-flow xcheck early check-floorplan
+# Hold the sign-off configuration's supply feed points to the met5 strap ends of the power grid.
+check-feeds: $(PDN_DB)
+	$(OPENROAD) -python -no_init -exit scripts/supply_feeds.py $(PDN_DB) $(CONFIG)
+
+ci: model-test cases-check bench coverage mutants ci-flow xcheck early check-floorplan check-feeds
 
 # every stage to the GDS and views, then the whole sign-off run and the project's own checks
 SIGNOFF_THREADS ?= 8
@@ -84,6 +88,7 @@ signoff:
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-feeds || status=1; \
 	$(MAKE) check-rules || status=1; \
 	$(MAKE) clock-report || status=1; \
 	exit $$status

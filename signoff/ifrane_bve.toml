@@ -127,3 +127,157 @@ from = ["u_reset_sync_ring.second_stage"]
 to = ["u_ring.u_sync_ring_reset.first_stage"]
 modes = ["func"]
 reason = "the ring domain's own reset is synchronized into the clk domain, so that a short pin pulse is still seen there"
+
+# Feed each supply only at the two ends of its met5 straps, where the chip's grid joins them, since met5 is the kit's
+# top metal and the chip cannot reach the straps anywhere else.
+[power]
+# begin supply feeds, written by scripts/supply_feeds.py from the power grid; do not edit
+sources.VDD = [
+  ["met5", 8.620, 13.330],
+  ["met5", 2796.920, 13.330],
+  ["met5", 8.620, 21.760],
+  ["met5", 2796.920, 21.760],
+  ["met5", 8.620, 76.160],
+  ["met5", 2796.920, 76.160],
+  ["met5", 8.620, 130.560],
+  ["met5", 2796.920, 130.560],
+  ["met5", 8.620, 184.960],
+  ["met5", 2796.920, 184.960],
+  ["met5", 8.620, 239.360],
+  ["met5", 2796.920, 239.360],
+  ["met5", 8.620, 293.760],
+  ["met5", 2796.920, 293.760],
+  ["met5", 8.620, 348.160],
+  ["met5", 2796.920, 348.160],
+  ["met5", 8.620, 402.560],
+  ["met5", 2796.920, 402.560],
+  ["met5", 8.620, 456.960],
+  ["met5", 2796.920, 456.960],
+  ["met5", 8.620, 511.360],
+  ["met5", 2796.920, 511.360],
+  ["met5", 8.620, 565.760],
+  ["met5", 2796.920, 565.760],
+  ["met5", 8.620, 620.160],
+  ["met5", 2796.920, 620.160],
+  ["met5", 8.620, 674.560],
+  ["met5", 2796.920, 674.560],
+  ["met5", 8.620, 685.170],
+  ["met5", 2796.920, 685.170],
+  ["met5", 8.620, 728.960],
+  ["met5", 2796.920, 728.960],
+  ["met5", 8.620, 783.360],
+  ["met5", 2796.920, 783.360],
+  ["met5", 8.620, 837.760],
+  ["met5", 2796.920, 837.760],
+  ["met5", 8.620, 892.160],
+  ["met5", 2796.920, 892.160],
+  ["met5", 8.620, 946.560],
+  ["met5", 2796.920, 946.560],
+  ["met5", 8.620, 1000.960],
+  ["met5", 2796.920, 1000.960],
+  ["met5", 8.620, 1055.360],
+  ["met5", 2796.920, 1055.360],
+  ["met5", 8.620, 1069.030],
+  ["met5", 2796.920, 1069.030],
+  ["met5", 8.620, 1109.760],
+  ["met5", 2796.920, 1109.760],
+  ["met5", 8.620, 1164.160],
+  ["met5", 2796.920, 1164.160],
+  ["met5", 8.620, 1218.560],
+  ["met5", 2796.920, 1218.560],
+  ["met5", 8.620, 1272.960],
+  ["met5", 2796.920, 1272.960],
+  ["met5", 8.620, 1327.360],
+  ["met5", 2796.920, 1327.360],
+  ["met5", 8.620, 1381.760],
+  ["met5", 2796.920, 1381.760],
+  ["met5", 8.620, 1436.160],
+  ["met5", 2796.920, 1436.160],
+  ["met5", 8.620, 1490.560],
+  ["met5", 2796.920, 1490.560],
+  ["met5", 8.620, 1544.960],
+  ["met5", 2796.920, 1544.960],
+  ["met5", 8.620, 1599.360],
+  ["met5", 2796.920, 1599.360],
+  ["met5", 8.620, 1653.760],
+  ["met5", 2796.920, 1653.760],
+  ["met5", 8.620, 1708.160],
+  ["met5", 2796.920, 1708.160],
+  ["met5", 8.620, 1740.870],
+  ["met5", 2796.920, 1740.870],
+]
+sources.VSS = [
+  ["met5", 8.620, 9.930],
+  ["met5", 2796.920, 9.930],
+  ["met5", 8.620, 48.960],
+  ["met5", 2796.920, 48.960],
+  ["met5", 8.620, 103.360],
+  ["met5", 2796.920, 103.360],
+  ["met5", 8.620, 157.760],
+  ["met5", 2796.920, 157.760],
+  ["met5", 8.620, 212.160],
+  ["met5", 2796.920, 212.160],
+  ["met5", 8.620, 266.560],
+  ["met5", 2796.920, 266.560],
+  ["met5", 8.620, 320.960],
+  ["met5", 2796.920, 320.960],
+  ["met5", 8.620, 375.360],
+  ["met5", 2796.920, 375.360],
+  ["met5", 8.620, 429.760],
+  ["met5", 2796.920, 429.760],
+  ["met5", 8.620, 484.160],
+  ["met5", 2796.920, 484.160],
+  ["met5", 8.620, 538.560],
+  ["met5", 2796.920, 538.560],
+  ["met5", 8.620, 592.960],
+  ["met5", 2796.920, 592.960],
+  ["met5", 8.620, 647.360],
+  ["met5", 2796.920, 647.360],
+  ["met5", 8.620, 688.570],
+  ["met5", 2796.920, 688.570],
+  ["met5", 8.620, 701.760],
+  ["met5", 2796.920, 701.760],
+  ["met5", 8.620, 756.160],
+  ["met5", 2796.920, 756.160],
+  ["met5", 8.620, 810.560],
+  ["met5", 2796.920, 810.560],
+  ["met5", 8.620, 864.960],
+  ["met5", 2796.920, 864.960],
+  ["met5", 8.620, 919.360],
+  ["met5", 2796.920, 919.360],
+  ["met5", 8.620, 973.760],
+  ["met5", 2796.920, 973.760],
+  ["met5", 8.620, 1028.160],
+  ["met5", 2796.920, 1028.160],
+  ["met5", 8.620, 1065.630],
+  ["met5", 2796.920, 1065.630],
+  ["met5", 8.620, 1082.560],
+  ["met5", 2796.920, 1082.560],
+  ["met5", 8.620, 1136.960],
+  ["met5", 2796.920, 1136.960],
+  ["met5", 8.620, 1191.360],
+  ["met5", 2796.920, 1191.360],
+  ["met5", 8.620, 1245.760],
+  ["met5", 2796.920, 1245.760],
+  ["met5", 8.620, 1300.160],
+  ["met5", 2796.920, 1300.160],
+  ["met5", 8.620, 1354.560],
+  ["met5", 2796.920, 1354.560],
+  ["met5", 8.620, 1408.960],
+  ["met5", 2796.920, 1408.960],
+  ["met5", 8.620, 1463.360],
+  ["met5", 2796.920, 1463.360],
+  ["met5", 8.620, 1517.760],
+  ["met5", 2796.920, 1517.760],
+  ["met5", 8.620, 1572.160],
+  ["met5", 2796.920, 1572.160],
+  ["met5", 8.620, 1626.560],
+  ["met5", 2796.920, 1626.560],
+  ["met5", 8.620, 1680.960],
+  ["met5", 2796.920, 1680.960],
+  ["met5", 8.620, 1735.360],
+  ["met5", 2796.920, 1735.360],
+  ["met5", 8.620, 1744.270],
+  ["met5", 2796.920, 1744.270],
+]
+# end supply feeds
