@@ -158,10 +158,12 @@ The skew at ss is over the 0.6 ns of the specification and is open.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released inside
-the block through a two-flop synchroniser. You can reset either domain alone while the
-other runs, and neither waits on the other. Each reset must stay low for at least two
-cycles of its own clock.
+Each domain has its own active-low reset, which the block samples at the rising edges
+of that domain's clock, so the clock must run while the pin is low. You can reset
+either domain alone while the other runs, and neither waits on the other. A pulse that
+no rising edge samples does nothing, and one that is sampled resets the whole domain,
+ports and drain included, for at least one cycle. In the table, edges count from the
+first rising edge that samples the pin low, or high after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -170,18 +172,22 @@ cycles of its own clock.
      - ``rst_n`` (``clk`` domain)
      - ``ring_rst_n`` (``ring_clk`` domain)
    * - while low
-     - The frame is abandoned. ``fs_req_valid``, ``fs_rsp_ready`` and ``fld_valid`` are
-       low from the second ``clk`` edge, and ``frame_start`` is ignored.
-     - ``ring_out_frame`` is low from the second ``ring_clk`` edge, and the staging and
-       committed register sets return to their reset values.
+     - The frame is abandoned. The ports can still transfer at the first two ``clk``
+       edges, and ``fs_req_valid``, ``fs_rsp_ready`` and ``fld_valid`` are low from the
+       second. A frame start sampled while ``rst_n`` is low is dropped, and one that is
+       already high at the last edge before ``rst_n`` rises starts no frame.
+     - ``ring_out_frame`` is low from the second ``ring_clk`` edge. The staging and
+       committed register sets take their reset values at every edge while the domain
+       is in reset, and ``STATUS`` reads 0 after it.
    * - release
-     - The domain runs from the second ``clk`` edge after the pin rises.
-     - The domain runs from the second ``ring_clk`` edge after the pin rises.
+     - The domain leaves reset at the second ``clk`` edge after the pin rises.
+     - The domain leaves reset at the second ``ring_clk`` edge after the pin rises.
    * - after release
-     - For 256 cycles, the drain, ``fs_rsp_ready`` is high, every response is dropped and
-       no request is issued.
-     - A ring frame in progress is dropped, and a frame that starts in the first cycle
-       after release is executed.
+     - From the third ``clk`` edge, ``fs_rsp_ready`` is high for 257 cycles. Every
+       response in the first 256, the drain, is dropped, and no request is issued.
+     - A ring frame whose first byte is sampled at the first ``ring_clk`` edge after
+       release, or later, is executed. A frame whose first byte was sampled earlier
+       passes on nothing more.
 
 The drain holds only if the fabric offers every response within 240 ``clk`` cycles of
 its request, not counting cycles in which ``fs_rsp_ready`` is low. A fabric that can

@@ -54,7 +54,8 @@ divided by 16), and ``fs_req_tag`` names the request until its response returns.
 
 A response is transferred in a cycle in which ``fs_rsp_valid`` and ``fs_rsp_ready`` are
 both high. ``fs_rsp_tag`` is the tag of the request, and byte ``k`` of the word is
-``fs_rsp_data[8k+7:8k]``. Responses may return in any order. At most 16 requests are
+``fs_rsp_data[8k+7:8k]``. Responses may return in any order, and the fabric may change
+or withdraw an offered response while ``fs_rsp_ready`` is low. At most 16 requests are
 outstanding, and a tag is issued again only after its response has been transferred.
 ``fs_rsp_ready`` comes from a register, so it can fall one cycle after the buffer
 decides to stop. The buffer keeps enough free entries to take the response that
@@ -105,10 +106,13 @@ Frame start
 -----------
 
 A frame start is a rising edge of ``frame_start``, sampled at ``clk``. It starts a
-frame when the block is idle. A frame start that arrives while a frame runs, or while
-the block drains after ``rst_n``, is held one deep and starts the next frame as soon as
-the block is idle. Each frame start that arrives while a frame runs adds one to the
-overrun count in ``STATUS``, and a second one while one is already held is dropped.
+frame when the block is idle, and the frame runs until its last field word is
+transferred. The delay from a frame start to the frame's first request is free, and it
+counts in the frame figure of :doc:`specification`. A frame start that arrives while a
+frame runs, or while the block drains after ``rst_n``, is held one deep and starts the
+next frame as soon as the block is idle. Each frame start that arrives while a frame
+runs adds one to the overrun count in ``STATUS``, and a second one while one is already
+held is dropped.
 
 A frame begins with the frame-start handshake, which copies the committed register set
 into the clk domain's shadow copy. The frame then uses the shadow copy alone, so a
@@ -132,9 +136,11 @@ byte          meaning
 ============= =================================================================
 
 A frame addressed to this node with a read command leaves with bytes 2 to 5 replaced
-by the register's value. A write takes effect at its sixth byte, and the frame passes
-on unchanged. A frame shorter than six bytes performs no write. Bytes after the sixth
-pass on unchanged. Frames for other nodes pass on unchanged.
+by the register's value. The node takes that value in one ``ring_clk`` cycle, as it
+decodes byte 1, so the four data bytes are one snapshot. A write takes effect at its
+sixth byte, and the frame passes on unchanged. A frame shorter than six bytes performs
+no write. Bytes after the sixth pass on unchanged. Frames for other nodes pass on
+unchanged.
 
 Registers
 ~~~~~~~~~
@@ -148,10 +154,13 @@ stored and read as 0. Addresses that are not listed read as 0 and ignore writes.
 address   register          access reset         meaning
 ========= ================= ====== ============= ===========================================
 0x00      ``ID``            RO     0x42564531    block identity
-0x01      ``COMMIT``        WO     -             any write commits the staging set
+0x01      ``COMMIT``        WO     -             any write commits the staging set, and
+                                                 it reads as 0
 0x02      ``STATUS``        RO     0             bits 15:0 frames completed, 23:16 overruns
-                                                 (both wrap), bit 24 a frame was running;
-                                                 taken at the last frame-start handshake
+                                                 (both wrap), bit 24 set when the frame
+                                                 start that the handshake served was held
+                                                 behind a running frame; taken at the last
+                                                 frame-start handshake
 0x03      ``THRESHOLD``     RW     320           bits 11:0, sub-block error threshold
 0x04      ``PENALTY``       RW     128           bits 9:0, score penalty in preferred blocks
 0x10+8k   ``CUR_BASE_k``    RW     see below     bits 27:0, frame n word address, level k
@@ -171,9 +180,11 @@ level CUR_BASE     REF_BASE     OCC_BASE     W x H     PITCH
 
 A valid geometry has ``32 <= W <= 480`` and ``8 <= H <= 270`` at each level, a pitch
 of at least ``ceil(W/16)``, at most 64 block columns at level 0 and at most 512 blocks
-at levels 1 and 2. A level's blocks should be half of the level below, rounded up. The
-parent clamp in :doc:`specification` covers a coarser level that has fewer. With an
-invalid geometry the field words are not specified, but the frame still ends.
+at levels 1 and 2. A level's blocks are normally half of the level below, rounded up,
+but other counts within these limits are valid too, and the parent clamp in
+:doc:`specification` covers a coarser level that has fewer. With an invalid geometry
+the field words are not specified, but the frame still ends and counts as completed in
+``STATUS``.
 
 Resets
 ------
@@ -181,34 +192,51 @@ Resets
 Each domain can be reset alone, and the other keeps running. Neither domain waits on
 a domain in reset.
 
+Each domain samples its reset pin at the rising edges of its own clock, and in the
+func mode no register takes the pin directly, so the clock must run while the pin is
+low. Below, edge 1 is the first rising edge that samples the pin low. The port valid
+and ready registers clear at edge 2, and the domain's logic enters reset just after
+edge 2, so a port can still transfer at edges 1 and 2, into logic that is out of reset.
+After the pin rises, the domain leaves reset at the second rising edge that samples it
+high, and the port clear ends at the same edge. A pulse that no rising edge samples
+does nothing. A pulse that is sampled resets the whole domain, ports and drain
+included, for at least one cycle. While ``scan_en`` is high, the raw pins drive the
+resets of the registers directly.
+
 While ``rst_n`` is low
   The block abandons the frame. ``fs_req_valid``, ``fs_rsp_ready`` and ``fld_valid``
-  fall at the second clk edge after ``rst_n`` falls and stay low, the held frame start
-  is dropped, and the shadow copy and status counters return to their reset values.
-  ``frame_start`` is ignored.
+  fall at edge 2 and stay low. The held frame start, and every frame start sampled
+  while ``rst_n`` is low, is dropped. ``frame_start`` is still sampled at every clk
+  edge, so a ``frame_start`` that is already high at the last edge before ``rst_n``
+  rises starts no frame. The shadow copy and the status counters return to their reset
+  values, but ``STATUS`` keeps the value that the last handshake took.
 
 After ``rst_n`` rises
-  The clk domain leaves reset at the second clk edge. For the next 256 cycles, the
-  drain, ``fs_rsp_ready`` is high, every response is accepted and dropped, and no
-  request is issued, because a stale response could otherwise carry a tag that is
-  issued again. A frame start sampled at any clk edge with ``rst_n`` high, including
-  the first, is held and starts a frame when the drain ends. The first field word of
-  that frame has ``first`` set.
+  The clk domain leaves reset at the second clk edge. From the third clk edge after
+  ``rst_n`` rises, ``fs_rsp_ready`` is high for 257 cycles. Every response transferred
+  in the first 256 of them, the drain, is accepted and dropped, and no request is
+  issued, because a stale response could otherwise carry a tag that is issued again. A
+  response transferred in the 257th cycle is taken normally. A frame start sampled at
+  any clk edge with ``rst_n`` high, including the first, is held and starts a frame
+  when the drain ends. The first field word of that frame has ``first`` set.
 
 While ``ring_rst_n`` is low
-  The ring node passes no frame (``ring_out_frame`` low from the second ``ring_clk``
-  edge), and the staging and committed sets return to their reset values. A ring
-  frame in progress when the reset ends is dropped. A ring frame that starts in the
-  first ``ring_clk`` cycle after ``ring_rst_n`` rises is executed and passed on.
+  The ring outputs take their last byte at edge 1, and ``ring_out_frame`` is low from
+  edge 2. A register write whose sixth byte was sampled before edge 1 is still
+  executed. The staging and committed sets then take their reset values at every
+  ``ring_clk`` edge while the ring domain is in reset, and ``STATUS`` is cleared to 0.
+  A ring frame whose first byte is sampled at the first ``ring_clk`` edge after
+  ``ring_rst_n`` rises, or later, is executed and passed on. A frame whose first byte
+  was sampled earlier, while ``ring_rst_n`` was low or before it fell, passes on nothing
+  after edge 1.
 
-A frame start while ``ring_rst_n`` is low, or a handshake that a reset of either
-domain interrupts, keeps the shadow copy that the clk domain held before. When the
-acknowledge has already crossed into the clk domain as the ring reset arrives (a
-window of about two ``clk`` cycles), the handshake completes with the committed set
+A frame start while the ring domain is in reset, or a handshake that a reset of either
+domain interrupts, keeps the shadow copy that the clk domain held before. Here the ring
+domain counts as in reset until the second clk edge after the second ``ring_clk`` edge
+that follows the rise of ``ring_rst_n``, when the clk domain sees it running again.
+When the acknowledge has already crossed into the clk domain as the ring reset arrives
+(a window of about two ``clk`` cycles), the handshake completes with the committed set
 instead. It never loads a mixture of two register sets.
-
-Each reset must stay low for at least two cycles of its own clock. A shorter pulse
-resets the asynchronous logic but may be missed by the port clear and the drain.
 
 Where requests meet
 -------------------

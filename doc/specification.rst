@@ -139,12 +139,12 @@ Throughput
 The figures below are the targets that the design is built to. The measured figures,
 and the runs that made them, are in the README.
 
-============================ ============ ============ ==================================
-figure                       64 lanes     32 lanes     limit
-============================ ============ ============ ==================================
-cycles per block             215 at most  370 at most
-cycles per 1080p frame       0.58M        1.0M         1,333,333 (one 60 Hz input frame)
-============================ ============ ============ ==================================
+======================================== ============ ============ ==================================
+figure                                   64 lanes     32 lanes     limit
+======================================== ============ ============ ==================================
+mean cycles between level-0 field words  215 at most  370 at most
+cycles per 1080p frame                   0.58M        1.0M         1,333,333 (one 60 Hz input frame)
+======================================== ============ ============ ==================================
 
 A block at 64 lanes takes up to six propagated windows of four band reads (24
 cycles), the last of them six cycles to the best register plus read latency (about
@@ -152,8 +152,13 @@ cycles), the last of them six cycles to the best register plus read latency (abo
 and the 153 sweep positions, about 200 cycles. A propagated candidate whose vector
 equals an earlier one's scores the same and can never replace the best, so its window
 is not read again, and phase 1 ends sooner when the vectors repeat. The sweep is one candidate a cycle at 64 lanes and
-one every two cycles at 32. The frame figure is measured from the ``frame_start``
-strobe to the acceptance of the last field word, by the testbench's workload run.
+one every two cycles at 32. The block figure is the mean spacing of the level-0 field
+words over a frame, from the first word to the last. The first block of each block row
+waits for the band fill, so the spacing before its word is longer. The frame figure is
+measured from the ``frame_start`` strobe to the acceptance of the last field word. Both
+figures come from the testbench's workload run, in which the fabric returns each
+response 16 to 48 cycles after its request, and ``fs_req_ready`` and ``fld_ready`` are
+always high.
 
 Structure
 ---------
@@ -282,22 +287,28 @@ Clocks and resets
 
 ``clk`` (80 MHz, 12.5 ns) runs everything except the ring node and its registers, which
 run on ``ring_clk`` (20 MHz, 50 ns). The two are asynchronous. The only crossings are
-the frame-start handshake with its shadow copy and status, and ``ring_rst_n`` brought
-into the clk domain. Each handshake signal passes a two-flop ``bve_sync``. The data
-buses cross as qualified data, held stable by the sending side from before its request
-or acknowledge until the handshake returns to idle.
+the frame-start handshake with its shadow copy and status, and the ring domain's reset
+brought into the clk domain. Each handshake signal passes a two-flop ``bve_sync``. The
+data buses cross as qualified data, held stable by the sending side from before its
+request or acknowledge until the handshake returns to idle.
 
-Each reset is asserted asynchronously and released through a ``bve_reset_sync`` two
-rising edges of its own clock after the pin rises. Port output valid and ready
-registers, and the logic that decides their next value, have no asynchronous reset.
-They are cleared through their D inputs by a separate synchronised copy of the reset
-pin, so the ports change only at clock edges. That synchroniser takes the pin at a
-rising edge and passes it on at the next falling edge, so the clear acts at the second
-rising edge after the pin falls, and a register after it holds the clear one edge
-longer after the pin rises. The path from the falling stage to the port registers has
-half a cycle (6.25 ns on ``clk``). The
-reset synchronisers are kept out of the scan chains, and while ``scan_en`` is high the
-raw reset pins drive the internal resets.
+Each domain samples its reset pin in a ``bve_reset_sync`` of three stages without a
+reset: a rising-edge stage, a falling-edge stage and a second rising-edge stage, whose
+output is the domain's reset. The pin therefore acts only through clock edges, and the
+clock must run while it is low. Take edge 1 as the first rising edge that samples the
+pin low. The falling stage raises the port clear half a cycle after edge 1. Port output
+valid and ready registers, and the logic that decides their next value, have no
+asynchronous reset and clear through their D inputs at edge 2, so the ports change only
+at clock edges. The rest of the domain enters reset just after edge 2, when the last
+stage falls, so a transfer at edge 1 or 2 is taken by logic that is out of reset. The
+register sets and the shadow copy have no reset pin either and take their reset values
+through D at every edge while their domain is in reset. After the pin rises, the domain
+leaves reset at the second rising edge that samples it high, and the port clear ends at
+the same edge. A pin pulse that no rising edge samples does nothing, and one that is
+sampled resets the whole domain, ports and drain included, for at least one cycle. The
+path from the falling stage to the port registers has half a cycle (6.25 ns on
+``clk``). The reset synchronisers are kept out of the scan chains, and while
+``scan_en`` is high the raw reset pins reach the reset pins of the registers directly.
 
 Clock gating uses ``bve_clock_gate`` around the sky130_fd_sc_hd__sdlclkp cell, whose
 test enable is ``scan_en``, so shifting opens every gate.
