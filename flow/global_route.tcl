@@ -53,7 +53,9 @@ foreach net [$block getNets] {
 }
 
 # Route, and stop on any overflow that remains. A congestion report every ten rounds shows whether it converges.
-set congestion_rounds 30
+# route_20's placement still had 4 congested gcells after 30 rounds, down from 60 after 10 and 6 after 20, so the
+# router gets 50.
+set congestion_rounds 50
 global_route -congestion_iterations $congestion_rounds -congestion_report_file $reports/groute_congestion.rpt \
   -congestion_report_iter_step 10 -verbose
 write_db $build/6_1_groute_first.odb
