@@ -10,11 +10,12 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 
-.PHONY: help model-test cases cases-check bench mutants early check-floorplan xcheck scan-sim coverage ci signoff
+.PHONY: help model-test cases cases-check bench reset-ports mutants early check-floorplan xcheck scan-sim coverage ci signoff
 
 help:
 	@echo "make ci          CI: model self-test, cases, bench, mutants, flow through placement, early sign-off"
 	@echo "make bench       testbench on the RTL through signoff"
+	@echo "make reset-ports no port transfer while its domain is in reset, in Verilator"
 	@echo "make coverage    line and branch coverage of the bench, through signoff"
 	@echo "make place       flow through placement (synth, floorplan, pdn, place)"
 	@echo "make xcheck      four-state reset check on the synthesized netlist"
@@ -37,6 +38,27 @@ cases-check:
 # testbench on the RTL
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/bench
+
+# port transfers against the domain resets, in Verilator
+# The kit's functional model gives the clock gate cell and tests/gate the SRAM, as the bench
+# of sign-off brings its own. RESET_PORTS_RTL may name another set of RTL files.
+RESET_PORTS_DIR ?= build/reset_ports
+RESET_PORTS_RTL ?= $(RTL_FILES)
+RESET_PORTS_TB := tb/bve_tb_pkg.sv tb/bve_tb_frame_store.sv tb/bve_tb_ring_master.sv tests/reset/reset_ports_tb.sv
+RESET_PORTS_MODELS = tests/gate/sram_model.v \
+  -v $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+RESET_PORTS_SECONDS ?= 300
+
+reset-ports:
+	rm -rf $(RESET_PORTS_DIR)
+	mkdir -p $(RESET_PORTS_DIR)
+	timeout $(RESET_PORTS_SECONDS) verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module reset_ports_tb -Mdir $(RESET_PORTS_DIR)/obj -o reset_ports \
+	  $(RESET_PORTS_RTL) $(RESET_PORTS_TB) $(RESET_PORTS_MODELS) > $(RESET_PORTS_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(RESET_PORTS_DIR)/build.log; exit 1; }
+	set -o pipefail; timeout $(RESET_PORTS_SECONDS) $(RESET_PORTS_DIR)/obj/reset_ports +verilator+quiet \
+	  | tee $(RESET_PORTS_DIR)/reset_ports.log
+	grep -E '^reset_ports: (PASS|FAIL)' $(RESET_PORTS_DIR)/reset_ports.log | tail -n 1 | grep -qx 'reset_ports: PASS'
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(NUM_THREADS) --out build/signoff/mutants
@@ -70,7 +92,7 @@ early: $(PLACE_DB)
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DB)
 
-ci: model-test cases-check bench coverage mutants ci-flow xcheck early check-floorplan
+ci: model-test cases-check bench reset-ports coverage mutants ci-flow xcheck early check-floorplan
 
 # every stage to the GDS and views, then the whole sign-off run and the project's own checks
 SIGNOFF_THREADS ?= 8
