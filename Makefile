@@ -10,11 +10,7 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 
-# Hold the sign-off configuration's supply feed points to the met5 strap ends of the power grid.
-check-feeds: $(PDN_DB)
-	$(OPENROAD) -python -no_init -exit scripts/supply_feeds.py $(PDN_DB) $(CONFIG)
-
-ci: model-test cases-check bench reset-ports coverage mutants ci-flow xcheck early check-floorplan check-feeds
+.PHONY: help model-test cases cases-check bench reset-ports mutants early check-floorplan check-feeds xcheck scan-sim coverage ci signoff
 
 help:
 	@echo "make ci          CI: model self-test, cases, bench, mutants, flow through placement, early sign-off"
@@ -96,15 +92,11 @@ early: $(PLACE_DB)
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DB)
 
-<<<<<<< HEAD
 # Hold the sign-off configuration's supply feed points to the met5 strap ends of the power grid.
 check-feeds: $(PDN_DB)
 	$(OPENROAD) -python -no_init -exit scripts/supply_feeds.py $(PDN_DB) $(CONFIG)
 
-ci: model-test cases-check bench coverage mutants ci-flow xcheck early check-floorplan check-feeds
-=======
-ci: model-test cases-check bench reset-ports coverage mutants ci-flow xcheck early check-floorplan
->>>>>>> h_tb
+ci: model-test cases-check bench reset-ports coverage mutants ci-flow xcheck early check-floorplan check-feeds
 
 # every stage to the GDS and views, then the whole sign-off run and the project's own checks
 SIGNOFF_THREADS ?= 8
