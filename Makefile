@@ -54,7 +54,7 @@ xcheck: synth
 	  tests/gate/reset_xcheck_tb.v tests/gate/sram_model.v $(XCHECK_NETLIST) \
 	  $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 	vvp -n build/xcheck/sim | tee build/xcheck/xcheck.log
-	grep -q '^reset_xcheck: PASS' build/xcheck/xcheck.log
+	tail -n 1 build/xcheck/xcheck.log | grep -q '^reset_xcheck: PASS'
 
 # shift through every chain and one capture cycle, on the placed netlist
 scan-sim: $(PLACE_DB)
