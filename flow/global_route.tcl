@@ -35,11 +35,12 @@ foreach inst [$block getInsts] {
 }
 puts "groute: $edge_strips met4 strips beside SRAM edges"
 
-# Hold back 25% of met1, 15% of met2 and 5% of met3 and met4 for pin access and detours. With 5% on met1 and met2,
-# global routing had no overflow but filled met1 where the cells' pins left no room, and detailed routing ended its
-# first iteration with 105,918 violations, most of them met1 shorts. With 30% and 20%, overflow stayed in the spine
-# beside the gap between band 0 and band 1.
-set layer_adjustments {met1 0.25 met2 0.15 met3 0.05 met4 0.05}
+# Hold back 25% of met1, 15% of met2 and 5% of met4 for pin access and detours. With 5% on met1 and met2, global
+# routing had no overflow but filled met1 where the cells' pins left no room, and detailed routing ended its first
+# iteration with 105,918 violations, most of them met1 shorts. With 30% and 20%, overflow stayed in the spine beside
+# the gap between band 0 and band 1. Met3 keeps all its tracks: with 5% held back, route_20 ended 50 rounds with two
+# spine gcells at x = 1194 um one horizontal track over, stuck there from round 30.
+set layer_adjustments {met1 0.25 met2 0.15 met3 0.0 met4 0.05}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -53,8 +54,6 @@ foreach net [$block getNets] {
 }
 
 # Route, and stop on any overflow that remains. A congestion report every ten rounds shows whether it converges.
-# route_20's placement still had 4 congested gcells after 30 rounds, down from 60 after 10 and 6 after 20, so the
-# router gets 50.
 set congestion_rounds 50
 global_route -congestion_iterations $congestion_rounds -congestion_report_file $reports/groute_congestion.rpt \
   -congestion_report_iter_step 10 -verbose
