@@ -130,9 +130,17 @@ views-abstract: finish
 	$(call run_stage,views_lef,scripts/open_reserved_tracks.py scripts/check_rules.py $(RULES_DIR)/rules.json $(ABSTRACT_LEF) $(FINAL_DB),$(FLOW_PYTHON) scripts/open_reserved_tracks.py $(ABSTRACT_LEF) --odb $(FINAL_DB) --rules $(RULES_DIR)/rules.json --out $(VIEW_LEF),$(VIEW_LEF))
 	@grep '^open_reserved_tracks' $(BUILD_DIR)/logs/views_lef.log
 
-views-sdc:
-	@mkdir -p $(BUILD_DIR)
-	for mode in $(VIEW_MODES); do cp constraints/$$mode.sdc $(BUILD_DIR)/ifrane_bve.$$mode.sdc || exit 1; done
+# Write each mode's constraints from the final database, with the clocks propagated and the scan port delays as
+# numbers, so that the view reads without the flow or the sign-off installation.
+VIEW_SDC_TARGETS := $(addprefix views-sdc-,$(VIEW_MODES))
+VIEW_SPEF := $(addprefix $(BUILD_DIR)/ifrane_bve.,$(addsuffix .spef,$(VIEW_CORNERS)))
+
+.PHONY: $(VIEW_SDC_TARGETS)
+
+views-sdc: $(VIEW_SDC_TARGETS)
+
+$(VIEW_SDC_TARGETS): views-sdc-%: $(VIEW_TARGETS)
+	$(call run_stage,views_sdc_$*,flow/views_sdc.tcl $(LAYOUT_SETTINGS) constraints/$*.sdc $(FINAL_DB) $(VIEW_SPEF),env VIEW_MODE=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/views_sdc.tcl,$(BUILD_DIR)/ifrane_bve.$*.sdc)
 
 $(VIEW_TARGETS): views-%: finish
 	$(call run_stage,views_$*,flow/views.tcl flow/extraction.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(FINAL_DB),env VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/views.tcl,$(BUILD_DIR)/ifrane_bve.$*.lib)
@@ -140,15 +148,30 @@ $(VIEW_TARGETS): views-%: finish
 # hand-off views read back in a harness with the chip's drivers and loads, one corner in each session
 VIEWS_DIR ?= $(BUILD_DIR)
 VIEW_CHECKS := $(addprefix views-check-,$(VIEW_CORNERS))
+VIEW_SDC_CHECKS := $(addprefix views-check-sdc-,$(VIEW_MODES))
+STA ?= sta
+KIT_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-.PHONY: $(VIEW_CHECKS)
+.PHONY: $(VIEW_CHECKS) $(VIEW_SDC_CHECKS)
 
-views-check: $(VIEW_CHECKS)
-	@cat $(addprefix $(BUILD_DIR)/reports/views_check_,$(addsuffix .txt,$(VIEW_CORNERS)))
+views-check: $(VIEW_CHECKS) $(VIEW_SDC_CHECKS)
+	@cat $(addprefix $(BUILD_DIR)/reports/views_check_,$(addsuffix .txt,$(VIEW_CORNERS) $(addprefix sdc_,$(VIEW_MODES))))
 
 $(VIEW_CHECKS): views-check-%:
 	@mkdir -p $(BUILD_DIR)/logs
 	env VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) scripts/read_views.tcl > $(BUILD_DIR)/logs/views_check_$*.log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/views_check_$*.log; exit 1; }
+
+# Read each constraint view as it is handed off, in a plain timer with only the kit's Liberty, the netlist and the
+# slow corner's parasitics, and no variable of the environment but the files.
+$(VIEW_SDC_CHECKS): views-check-sdc-%:
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	env -i PATH=$(PATH) VIEW_MODE=$* VIEW_SDC=$(VIEWS_DIR)/ifrane_bve.$*.sdc VIEW_NETLIST=$(VIEWS_DIR)/ifrane_bve.v \
+	  VIEW_LIBERTY="$(KIT_LIBERTY)" VIEW_SPEF=$(VIEWS_DIR)/ifrane_bve.ss_100C_1v60.spef \
+	  VIEW_REPORT=$(BUILD_DIR)/reports/views_check_sdc_$*.txt \
+	  $(STA) -no_init -no_splash -exit scripts/read_sdc_views.tcl > $(BUILD_DIR)/logs/views_check_sdc_$*.log 2>&1 \
+	  || { tail -n 30 $(BUILD_DIR)/logs/views_check_sdc_$*.log; exit 1; }
+	@grep '^read_sdc_views: PASS' $(BUILD_DIR)/logs/views_check_sdc_$*.log
 
 # Copy the LEF and Liberty views into views/, once they read back, for commit. Sign-off holds them to a clean rebuild.
 views-commit: views
