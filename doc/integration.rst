@@ -35,11 +35,16 @@ netlist         the final Verilog netlist with scan, once with and once without 
                 supply pins
 SPEF            the extracted parasitics, one file per corner, from the kit's maximum
                 rules at ss and its minimum rules at ff
-SDC             one per mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``
+SDC             one per mode, ``ifrane_bve.func.sdc`` and ``ifrane_bve.shift.sdc``,
+                written from the final database with the clocks propagated; each
+                reads alone in OpenSTA with the netlist
 =============== ======================================================================
 
 The Liberty models are written without the input driving cell of the SDC, so your own
-drivers time the inputs.
+drivers time the inputs. The SDC views time each scan port from the clock at one register
+clock pin of the netlist, the one whose arrival lies nearest the mean of its clock's
+registers, so their scan port lines apply with the netlist and not with the Liberty
+models.
 
 Pins
 ----

@@ -109,10 +109,12 @@ placed database and the floorplan check. Other targets:
 the GDS, the LEF abstract `ifrane_bve.lef` with the reserved met4 tracks left open, a
 Liberty model for ss_100C_1v60 and one for ff_n40C_1v95, the netlist without
 (`ifrane_bve.v`) and with supply pins (`ifrane_bve.pg.v`), the SPEF of each corner and
-a copy of the SDC of each mode (`ifrane_bve.func.sdc`, `ifrane_bve.shift.sdc`). `make
+the SDC of each mode (`ifrane_bve.func.sdc`, `ifrane_bve.shift.sdc`), written from the
+final database with the clocks propagated and the scan port delays as numbers. `make
 views-check` reads the LEF and both models back in a harness with the drivers and
-loads of the specification and prints the port timing at both corners, and
-`VIEWS_DIR=views` makes it check the committed copies. The models carry no OCV, since
+loads of the specification and prints the port timing at both corners, reads each SDC
+view in a plain `sta` session with only the kit's Liberty, the netlist and the ss SPEF,
+and `VIEWS_DIR=views` makes it check the committed copies. The models carry no OCV, since
 `write_timing_model` sets the SDC's derates aside, so you apply your own. `make
 views-commit` copies the LEF and the two models into `views/` for commit only when you
 ask for it, because sign-off compares the committed views with those of a clean
