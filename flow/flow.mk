@@ -149,6 +149,7 @@ $(VIEW_TARGETS): views-%: finish
 VIEWS_DIR ?= $(BUILD_DIR)
 VIEW_CHECKS := $(addprefix views-check-,$(VIEW_CORNERS))
 VIEW_SDC_CHECKS := $(addprefix views-check-sdc-,$(VIEW_MODES))
+SDC_VIEWS_DIR ?= $(BUILD_DIR)
 STA ?= sta
 KIT_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -166,8 +167,8 @@ $(VIEW_CHECKS): views-check-%:
 # slow corner's parasitics, and no variable of the environment but the files.
 $(VIEW_SDC_CHECKS): views-check-sdc-%:
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	env -i PATH=$(PATH) VIEW_MODE=$* VIEW_SDC=$(VIEWS_DIR)/ifrane_bve.$*.sdc VIEW_NETLIST=$(VIEWS_DIR)/ifrane_bve.v \
-	  VIEW_LIBERTY="$(KIT_LIBERTY)" VIEW_SPEF=$(VIEWS_DIR)/ifrane_bve.ss_100C_1v60.spef \
+	env -i PATH=$(PATH) VIEW_MODE=$* VIEW_SDC=$(SDC_VIEWS_DIR)/ifrane_bve.$*.sdc VIEW_NETLIST=$(SDC_VIEWS_DIR)/ifrane_bve.v \
+	  VIEW_LIBERTY="$(KIT_LIBERTY)" VIEW_SPEF=$(SDC_VIEWS_DIR)/ifrane_bve.ss_100C_1v60.spef \
 	  VIEW_REPORT=$(BUILD_DIR)/reports/views_check_sdc_$*.txt \
 	  $(STA) -no_init -no_splash -exit scripts/read_sdc_views.tcl > $(BUILD_DIR)/logs/views_check_sdc_$*.log 2>&1 \
 	  || { tail -n 30 $(BUILD_DIR)/logs/views_check_sdc_$*.log; exit 1; }

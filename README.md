@@ -114,7 +114,7 @@ final database with the clocks propagated and the scan port delays as numbers. `
 views-check` reads the LEF and both models back in a harness with the drivers and
 loads of the specification and prints the port timing at both corners, reads each SDC
 view in a plain `sta` session with only the kit's Liberty, the netlist and the ss SPEF,
-and `VIEWS_DIR=views` makes it check the committed copies. The models carry no OCV, since
+and `VIEWS_DIR=views` makes it check the committed LEF and models. The models carry no OCV, since
 `write_timing_model` sets the SDC's derates aside, so you apply your own. `make
 views-commit` copies the LEF and the two models into `views/` for commit only when you
 ask for it, because sign-off compares the committed views with those of a clean
