@@ -255,6 +255,20 @@ last byte is driven 2 clk cycles or more after ``frame_start`` rises comes too l
 the handshake, and one driven 1 cycle after comes in time. The two races use 2 and 1
 cycles, so the first frame takes the old set and the second the new one.
 
+Port transfers around each reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see when the logic behind a port enters reset, so a testbench of its
+own (``tests/reset/reset_ports_tb.sv``, run by ``make reset-ports`` in Verilator)
+watches the two domain resets inside the block. At every clk edge it fails a transfer
+on ``fs_req``, ``fs_rsp`` or ``fld`` while the clk domain is in reset, and at every
+``ring_clk`` edge a byte on ``ring_out_frame`` or a register write while the ring
+domain is in reset. It resets each domain 50 times alone in mid-traffic, at random
+points of the clock period, with the fabric answering after one cycle and ring reads
+and writes running, and fails a run in which no port moved at the first or the second
+edge after a fall. The RTL of 6b921f0, in which the logic entered reset at the pin,
+fails it with 161 transfers in reset; the current RTL passes (``runs/reset_ports.rst``).
+
 Showing that checks fail
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
