@@ -6,7 +6,8 @@ and the plan, and a second set of cases was worked through the plan later. The c
 to the floorplan (DR16 to DR18, and the row strips that now fix DR17 and DR18) and to the
 clock tree (DR19 to DR24) had the same review, and so had the floorplan change of DR35 and
 the clock changes of DR39 and DR42. DR25 to DR34, DR36 to DR38, DR40, DR41 and DR43 to DR48 come from runs
-of the flow and had no separate review. Each row
+of the flow, and DR49 to DR52 from cases worked through the design and its checks; none
+of them had a separate review. Each row
 gives the failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. The bench runs named here are the ``+test=`` runs of
 ``tb/ifrane_bve_tb.sv``.
@@ -544,3 +545,46 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
      - trial on round 3 of ``signoff_route18``: the buffer moved from 112 um to 6 um
        from the pin, and the placement moved no other cell (``runs/route18.rst``); not
        yet run in a whole ``make signoff``
+   * - DR49
+     - The domain logic entered reset at the pin, while the port valid and ready
+       registers, cleared through a synchronizer, still transferred at the first and
+       second clock edge after the fall: requests, responses and field words on clk,
+       and ring bytes and register writes on ``ring_clk``.
+     - minor
+     - Each domain's reset synchronizer samples its pin at clock edges and also drives
+       the port clear. The ports clear at the second edge after the pin falls, the last
+       edge at which they can transfer, and the logic enters reset just after it. The
+       ports still change only at clock edges, and the release is as before.
+     - ``make reset-ports``: 161 transfers into logic in reset on the RTL of 6b921f0,
+       none on the current RTL (``runs/reset_ports.rst``); bench runs ``reset_clk`` and
+       ``reset_ring``
+   * - DR50
+     - The SDC views were copies of the flow's constraints, which source a file of the
+       sign-off installation to time the scan ports and propagate the clocks only when
+       a flow variable is set, so a chip's timer stopped at the source line or timed
+       ideal clocks.
+     - minor
+     - ``flow/views_sdc.tcl`` writes each mode's view from the final database, with the
+       clocks propagated and the scan port delays as numbers.
+     - ``make views-check``, which reads each view in a plain ``sta`` session under an
+       empty environment; it fails on the copied constraints at their source line
+   * - DR51
+     - Sign-off's IR-drop check fed each supply over its block pins, which are the
+       whole length of every met5 strap, so every strap was an ideal source, while the
+       chip can join the straps only at their ends.
+     - minor
+     - The sign-off configuration feeds each supply at both ends of each met5 strap
+       (``sources`` of ``[power]``), and ``make check-feeds`` holds the points to the
+       power grid.
+     - sign-off ``ir`` on the routed database; ``make check-feeds`` fails on a moved
+       point
+   * - DR52
+     - Two tests of the four-state reset check could not fail: the request data test
+       ran once with no request offered, and the frame-start test depended on the
+       parity of the cycle in which it sampled, in a run that never reached traffic.
+     - minor
+     - The check answers requests for a small three-level frame, tests the request
+       address and tag in every valid cycle and every control output through the
+       traffic, and looks at the requests themselves after the frame start.
+     - ``make xcheck`` on the synthesized netlist, seen failing on eight bad inputs
+       (``runs/netlist_sims.rst``)
