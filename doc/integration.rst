@@ -136,8 +136,9 @@ listed in :doc:`interface`.
 The frame-store port registers skip the leaf level and the top level of the tree, so they
 take their clock two cells earlier than the other registers, to leave time for the 8.1 ns
 output budget. The figures below come from the clock report and the
-sign-off ``clocks`` check of ``signoff_route13``, on the final database with the views'
-extracted parasitics.
+sign-off ``clocks`` check of ``signoff_route18`` (``runs/route18.rst``), on the final
+database with its extracted parasitics. The clock report does not give the insertion
+delay to the port registers at ff.
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +147,19 @@ extracted parasitics.
      - ss_100C_1v60
      - ff_n40C_1v95
    * - ``clk`` insertion delay to the 167 frame-store port registers
-     - 2.160 to 2.421 ns, mean 2.218 ns
-     - 0.820 to 0.898 ns, mean 0.833 ns
+     - 1.947 to 2.067 ns
+     - not reported
    * - ``clk`` skew, without uncertainty
-     - 1.014 ns
-     - 0.348 ns
+     - 0.548 ns
+     - 0.211 ns
    * - ``ring_clk`` skew, without uncertainty
-     - 0.679 ns
-     - 0.219 ns
+     - 0.390 ns
+     - 0.139 ns
    * - other port registers against their clock's mean arrival
-     - within 0.411 ns
-     - within 0.411 ns
+     - within 0.303 ns
+     - within 0.303 ns
 
-The skew at ss is over the 0.6 ns of the specification and is open.
+The skew is within the 0.6 ns of the specification at both corners.
 
 Resets
 ------
