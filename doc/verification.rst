@@ -266,8 +266,8 @@ on ``fs_req``, ``fs_rsp`` or ``fld`` while the clk domain is in reset, and at ev
 domain is in reset. It resets each domain 50 times alone in mid-traffic, at random
 points of the clock period, with the fabric answering after one cycle and ring reads
 and writes running, and fails a run in which no port moved at the first or the second
-edge after a fall. The RTL of 6b921f0, in which the logic entered reset at the pin,
-fails it with 161 transfers in reset; the current RTL passes (``runs/reset_ports.rst``).
+edge after a fall. ``runs/reset_ports.rst`` shows it failing on RTL whose logic enters
+reset at the pin.
 
 Showing that checks fail
 ~~~~~~~~~~~~~~~~~~~~~~~~
