@@ -153,3 +153,12 @@ and passed in 17 minutes 54 seconds.
 
 Run ci_72462e0 ran on 3 threads beside the ECO stage of ``signoff_route19`` and passed in
 16 minutes 25 seconds.
+
+Run ci_a55abb4 ran on a new machine of the same kind, on 3 threads beside the route
+stage of ``route_20`` (12 threads), and passed in 41 minutes 59 seconds, over the
+20-minute aim. Synthesis took 449 s and placement 947 s, and the mutants check 573 s. The
+same stages of ``route_20`` took 457 s and 859 s on 12 threads, against 189 s and 408 s
+for ``route_19`` on the earlier machine, so this machine runs the flow at about half the
+speed. The run added ``make reset-ports`` (PASS), the four-state check with traffic
+(PASS on the synthesized netlist, first request 35 cycles after the drain) and ``make
+check-feeds`` (PASS, 36 VDD and 36 VSS straps).

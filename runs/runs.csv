@@ -215,3 +215,4 @@ ci_5eda6df,CI on a clean checkout (pass; 3 threads; beside the ECO stage of sign
 ci_72462e0,CI on a clean checkout (pass; 3 threads; beside the ECO stage of signoff_route19; 16 min 25 s),,,,,,,,,72462e0,ci.rst
 route_19,route stage of signoff_route19 with the clock trunks held as special wiring (4 router markers after 30 iterations; 219 antenna nets; rule a 0; 116.4 minutes),,,,,4,,,,5438ce7,route19.rst
 eco_19,ECO stage of signoff_route19 through round 3 (round 1 at 26784f2; taken up after round 1 at 5301d69; antenna nets 219 then 21 then 0; round 3 timing: setup -0.052 to +0.020 ns at ss; 0 slew and 0 capacitance pins; 0 markers; 0 rule a trunks; round 4 running at the record),0.020,,0.100,,0,,,,5301d69,route19.rst
+ci_a55abb4,CI on a clean checkout (pass; 3 threads; beside the route stage of route_20; 41 min 59 s on a slower machine),,,,,,,,,a55abb4,ci.rst
