@@ -89,9 +89,15 @@ inside the west and east edges.
 
 The block holds its static IR drop within 3% of the supply on each rail, with 6 mW
 assumed for each SRAM. That SRAM power is an estimate, and so is every IR drop figure
-that rests on it. In ``signoff_route13`` the drop was 0.048% at 132.8 mW on the
-testbench workload. The drops of the block and of the chip's grid add, so the chip's
-share is what remains of the chip's limit after the block's.
+that rests on it. Sign-off feeds each supply only at both ends of each met5 strap,
+where your grid joins it. Fed that way, the drop on the power grid of ``route_20`` was
+0.79% on ``VDD`` (14.3 mV) and 0.77% on ``VSS`` (13.9 mV) at 122.6 mW of the
+testbench workload, worst at ``u_band_1``'s SRAM near the middle of the block
+(``runs/route20.rst``). That power was measured before the signal nets were routed,
+which leaves out most of their wire load; at the 132.8 mW of the routed
+``signoff_route13`` the drop scales to about 0.86%. The drops of the block and of the
+chip's grid add, so the chip's share is what remains of the chip's limit after the
+block's: about 2.1% of the 3% for a chip held to the same limit.
 
 Reserved met4 tracks
 --------------------

@@ -216,3 +216,5 @@ ci_72462e0,CI on a clean checkout (pass; 3 threads; beside the ECO stage of sign
 route_19,route stage of signoff_route19 with the clock trunks held as special wiring (4 router markers after 30 iterations; 219 antenna nets; rule a 0; 116.4 minutes),,,,,4,,,,5438ce7,route19.rst
 eco_19,ECO stage of signoff_route19 through round 3 (round 1 at 26784f2; taken up after round 1 at 5301d69; antenna nets 219 then 21 then 0; round 3 timing: setup -0.052 to +0.020 ns at ss; 0 slew and 0 capacitance pins; 0 markers; 0 rule a trunks; round 4 running at the record),0.020,,0.100,,0,,,,5301d69,route19.rst
 ci_a55abb4,CI on a clean checkout (pass; 3 threads; beside the route stage of route_20; 41 min 59 s on a slower machine),,,,,,,,,a55abb4,ci.rst
+groute_20,global routing of route_20 (first two attempts stopped on overflow: 39 after 30 rounds and 34 after 50 with 5% of met3 held back; 0 after 14 rounds with met3 whole),0.002,0.000,0.101,0,,588432,56220,,a5b64be,route20.rst
+ir_20,sign-off power and ir on route_20's trunk-stage database with the supplies fed at the met5 strap ends (122.6 mW; VDD 0.79%; VSS 0.77%),,,,,,,,,a5b64be,route20.rst
