@@ -576,8 +576,9 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
      - The sign-off configuration feeds each supply at both ends of each met5 strap
        (``sources`` of ``[power]``), and ``make check-feeds`` holds the points to the
        power grid.
-     - sign-off ``ir`` on the routed database; ``make check-feeds`` fails on a moved
-       point
+     - sign-off ``ir`` on the trunk stage's database of ``route_20``: 0.79% on
+       ``VDD`` and 0.77% on ``VSS`` (``runs/route20.rst``), not yet on a routed
+       database; ``make check-feeds``, which fails on a moved point
    * - DR52
      - Two tests of the four-state reset check could not fail: the request data test
        ran once with no request offered, and the frame-start test depended on the
@@ -587,4 +588,5 @@ the test or run that covers it. The bench runs named here are the ``+test=`` run
        address and tag in every valid cycle and every control output through the
        traffic, and looks at the requests themselves after the frame start.
      - ``make xcheck`` on the synthesized netlist, seen failing on eight bad inputs
-       (``runs/netlist_sims.rst``)
+       (``runs/netlist_sims.rst``), and on the trunk stage's netlist of ``route_20``;
+       not yet on a final netlist
