@@ -22,7 +22,10 @@ and the reserved met4 tracks. The placement with the flops coloured by unit is i
 
 The RTL is frozen, and with it the outline of 2,805.54 x 1,754.20 um (`doc/specification.rst`).
 After the freeze, an RTL change needs a reason from a report, a review or a failing test.
-The RTL passes its testbench.
+The RTL passes its testbench. The one change since the freeze makes each domain's
+logic enter reset only after its ports have closed, for a failing test (DR49,
+`runs/reset_ports.rst`), so every layout figure below from before `route_20` comes from
+the earlier RTL.
 
 The latest sign-off run, `signoff_route18` (`runs/route18.rst`), is a whole `make
 signoff` from an empty build folder: its stages up to the route ran at a1059b6 and
@@ -35,23 +38,25 @@ with clock pin slew at 143.3 ps at tt. It is **SIGNOFF FAIL**: `clocks` fails on
 because its pending row had nothing left under it (the row is now gone), and one SRAM
 read-data pin over its capacitance limit (29.5 fF against 27.56 fF), the views and the
 record stay open. Of the project's own checks, the clock report (0.548 ns on clk at ss,
-0.211 ns at ff), the scan simulation, the four-state reset check on the final netlist, the
-floorplan check and the views read-back pass; the rule check fails on rule a with 172
+0.211 ns at ff), the scan simulation, the four-state reset check on the final netlist (its
+earlier form, two of whose tests could not fail, DR52), the floorplan check and the views read-back pass; the rule check fails on rule a with 172
 short met1 and met2 pieces on clock trunks, rule b and rule c at 0.
 
-Changes since then: the ECO timing rounds move the buffer of an SRAM output pin over its
-capacitance limit beside the pin (bd772a3); the route stage and the ECO signal passes hold
-the routed clock trunks as special wiring, which the detailed router cannot rip up
-(5438ce7, 86c1dd9); the ECO rounds route again every trunk with a rule a piece (26784f2);
-and the antenna probe of `route_18` is gone from the route stage (bd772a3). A new whole
-`make signoff` from an empty build folder, `signoff_route19` (`runs/route19.rst`), has
-run them up to its route stage: the route left no rule a piece (256 in `route_18`), 4
-markers between signal nets and 219 antenna nets in 116 minutes. Its ECO stage, taken
-up after round 1 with 5301d69's scripts, which route anew the nets that the last route's
-markers name, closed the antennas (219, 21, 0) and the last marker in two rounds, and its
-first timing round took setup from -0.052 to +0.020 ns at ss and left no slew or
-capacitance pin, no marker and no trunk with a rule a piece; round 4 was mending 6
-antenna nets at the last record.
+Changes since then: the reset change above; the ECO timing rounds move the buffer of an
+SRAM output pin over its capacitance limit beside the pin (bd772a3); the route stage and
+the ECO signal passes hold the routed clock trunks as special wiring, which the detailed
+router cannot rip up (5438ce7, 86c1dd9); the ECO rounds route again every trunk with a
+rule a piece (26784f2); the antenna probe is gone from the route stage (bd772a3); global
+routing runs 50 congestion rounds and holds no met3 back (3f596ff, a5b64be); sign-off
+feeds the supplies only at the met5 strap ends (DR51); and the SDC views are written from
+the final database and read alone (DR50). `signoff_route19` (`runs/route19.rst`), a whole
+run at the earlier RTL, left no rule a piece after its route and no marker, slew or
+capacitance pin after its first ECO timing round (setup +0.020 ns), and ended with its
+machine before sign-off. `route_20` (`runs/route20.rst`) is a whole run from an empty
+build folder with the current RTL, on a machine that runs the flow at about half the
+speed: its stages to the trunk route took 51 minutes, and its route stage was at its
+iteration 3 at the last record, so no layout of the current RTL has reached the ECO
+stage or sign-off.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -63,7 +68,9 @@ figure. The table gives each target with the latest figure and the run that made
 | bench on the final netlist | every run from 3 random starts and all ones | all 16 items of the sign-off `gatesim` check on the final netlist | `signoff_route18`, c652f8e | closed |
 | mutants | 26 of 30, 14 of 20 in control | 100% and 85% in control (30 of 30, 17 of 20) | `ci_a595360`, a595360 | closed |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | `ci_a595360`, a595360 | closed |
-| cells at synthesis | about 37,000 | 39,703 (37,460 without buffers and ties) | `ci_a595360`, a595360 | closed, within the 1.5 times that sign-off allows |
+| cells at synthesis | about 37,000 | 39,739 (37,449 without buffers and ties) | `route_20`, e3e0d5e | closed, within the 1.5 times that sign-off allows |
+| no port transfer while the logic behind it is in reset | none | none in 50 resets of each domain in mid-traffic; 161 on the RTL before the change | `make reset-ports` in `ci_a55abb4`, a55abb4 | closed on RTL |
+| static IR drop, supplies fed only at the met5 strap ends | 3% per rail | 0.79% on VDD, 0.77% on VSS at 122.6 mW, on the trunk stage's database | `ir_20`, a5b64be | closed before routing; not yet measured on a routed database |
 | placed setup, ss_100C_1v60, 5% OCV, 375 ps, ideal clocks | WNS -0.63 ns or better | -0.378 ns on one band 2 read-data input, TNS -0.378 ns, at a density of 0.50 | `place_10`, 45b67ae | closed |
 | utilization at the start of placement | 45% | 45.2% (cells over the core less the SRAMs and their halos, strips included) | `place_10`, 45b67ae | closed |
 | early sign-off on the placed database (sdc, constrained, exceptions, taps) | no failure | SIGNOFF PARTIAL, no failure | `ci_948e48b`, 948e48b | closed |
@@ -73,8 +80,8 @@ figure. The table gives each target with the latest figure and the run that made
 | clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.947 to 2.067 ns (extracted parasitics) | clock report of `signoff_route18`, c652f8e | closed |
 | skew | 0.6 ns | 0.548 ns (clk) and 0.390 ns (ring_clk) at ss, 0.211 and 0.139 ns at ff (extracted parasitics, register clock pins, no derates) | clock report of `signoff_route18`, c652f8e | closed |
 | port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | port registers 0.303 ns at most; clock pin slew 143.3 ps at tt | `signoff_route18`, c652f8e | closed |
-| global routing overflow, met1 to met4 | 0 | 0 with 25%, 15%, 5% and 5% held back | `groute_27`, ed3b406 | closed |
-| setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.043 ns and +2.696 ns; hold +0.415 ns and +0.074 ns; no slew pin on the estimate | `groute_27`, ed3b406 | setup short of its margin; hold closed |
+| global routing overflow, met1 to met4 | 0 | 0 after 14 rounds with 25%, 15%, 0% and 5% held back (34 after 50 rounds with 5% of met3 held back) | `groute_20`, a5b64be | closed |
+| setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.002 ns and +2.691 ns; hold +0.439 ns and +0.101 ns | `groute_20`, a5b64be | setup short of its margin; hold closed |
 | antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, 120 in `route_18`, DR43); the ECO rounds took them to 0 (six rounds in `signoff_route18`) | `groute_27`, ed3b406; `signoff_route18`, c652f8e | open at global routing; closed at sign-off |
 | detailed routing violations | 0 | 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes; 0 after each of its ECO rounds, and sign-off's routing check finds none | `route_18`, 6ba1a98; `signoff_route18`, c652f8e | closed at sign-off |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0 | `signoff_route18`, c652f8e | open: capacitance, rule a |
@@ -146,8 +153,8 @@ rebuild, and a copy made by every `make views` would always match.
 - Rule a: 172 pieces in `signoff_route18` (256 after its route stage, none after its trunk
   stage), all short met1 and met2 pieces that the detailed router made where it ripped
   up trunks to mend markers, or that the ECO rounds left on trunks with pieces under
-  5 um. With the trunks held, the route stage of `route_19` left none; its ECO stage and
-  sign-off had not finished at the last record.
+  5 um. With the trunks held, the route stage of `route_19` left none, and so did its ECO
+  rounds through round 3; no run with held trunks has reached sign-off.
 - The 10 SRAM clock pins read 0.184 to 0.288 ns of slew at tt (`route_16`) behind delay
   cells with no stronger master; the sign-off count covers register clock pins only, so
   this is a listed weakness.
@@ -157,7 +164,14 @@ rebuild, and a copy made by every `make views` would always match.
   in `route_17`, with CI beside it for its last 36, on the machine of those runs. On the
   machine of `route_18` the stages up to the route took 22 minutes in `route_19`, its
   route stage 116 minutes, and the ECO stage of `signoff_route18` about 2 hours over seven
-  rounds, with 17 minutes of sign-off after it.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`).
+  rounds, with 17 minutes of sign-off after it. On the machine of `route_20` the stages
+  run at about half that speed (51 minutes to the trunk route, 18 minutes for the
+  route's iteration 0), so a whole `make signoff` needs more than the six hours that a
+  session gives.
+- The current RTL has no routed layout yet. Its reset change, the SDC views written from
+  the final database and their check, and the four-state check on the final netlist wait
+  for a whole run to reach the ECO stage and sign-off, and the IR drop with the supplies
+  fed at the strap ends has been measured only on the trunk stage's database.
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`). On the machine of `route_20` it took 41 min 59 s on 3 threads beside the route stage (`ci_a55abb4`).
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
