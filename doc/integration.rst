@@ -9,8 +9,10 @@ function in :doc:`specification`.
 The block is not signed off. The latest whole ``make signoff``, ``signoff_route18``
 (``runs/route18.rst``), passes setup, hold, DRC, LVS, antennas, IR drop, the clock checks
 and the clock skew, and leaves one SRAM read-data pin over its capacitance limit and
-rule a of the manufacturability rules open; the README lists each with its figure. The
-committed views and the port figures below are still those of ``signoff_route17``.
+rule a of the manufacturability rules open; the README lists each with its figure. It
+was built from the RTL before the reset change of DR49, which leaves the ports and pins
+as they are, and the current RTL has not yet been routed. The committed views and the
+port figures below are still those of ``signoff_route17``.
 You should treat every view as preliminary until the README says that the block is
 signed off. Figures on this page name the run that made them.
 
