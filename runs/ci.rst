@@ -162,3 +162,6 @@ for ``route_19`` on the earlier machine, so this machine runs the flow at about 
 speed. The run added ``make reset-ports`` (PASS), the four-state check with traffic
 (PASS on the synthesized netlist, first request 35 cycles after the drain) and ``make
 check-feeds`` (PASS, 36 VDD and 36 VSS straps).
+
+Run ci_6dbc5b2 ran on 3 threads beside the route stage of ``route_20`` and passed in 47
+minutes 27 seconds. The commits after it change only run records and the README.

@@ -67,14 +67,14 @@ Route
    * - violations after iterations 0 to 5
      - 69,813; 53,916; 52,472; 21,452; 10,090; 5,647
      - 76,155; 60,624; 57,490; 28,677; 16,307; 10,505
-   * - violations after iterations 6 to 8
+   * - violations after iterations 6 to 9
      - not recorded
-     - 7,727; 6,253; 5,196
+     - 7,727; 6,253; 5,196; 4,029
    * - time for iterations 0 and 1
      - not recorded
      - 18.2 and 16.5 minutes
 
-The route stage started at 19:05 UTC and had finished 9 of its 30 iterations at 21:52,
+The route stage started at 19:05 UTC and had finished 10 of its 30 iterations at 22:43,
 when this record was written. The session's stop ends the run, so the route, the ECO
 stage and sign-off of ``route_20`` did not run. If the build folder survives, the route
 stage runs again from its start, since a stopped stage leaves no database.

@@ -218,4 +218,5 @@ eco_19,ECO stage of signoff_route19 through round 3 (round 1 at 26784f2; taken u
 ci_a55abb4,CI on a clean checkout (pass; 3 threads; beside the route stage of route_20; 41 min 59 s on a slower machine),,,,,,,,,a55abb4,ci.rst
 groute_20,global routing of route_20 (first two attempts stopped on overflow: 39 after 30 rounds and 34 after 50 with 5% of met3 held back; 0 after 14 rounds with met3 whole),0.002,0.000,0.101,0,,588432,56220,,a5b64be,route20.rst
 ir_20,sign-off power and ir on route_20's trunk-stage database with the supplies fed at the met5 strap ends (122.6 mW; VDD 0.79%; VSS 0.77%),,,,,,,,,a5b64be,route20.rst
-route_20,route stage of route_20 with the current RTL (9 of 30 iterations in 167 minutes at the record: 5196 violations; stopped by the session end),,,,,5196,,,,a5b64be,route20.rst
+route_20,route stage of route_20 with the current RTL (10 of 30 iterations in 218 minutes at the record: 4029 violations; stopped by the session end),,,,,4029,,,,a5b64be,route20.rst
+ci_6dbc5b2,CI on a clean checkout (pass; 3 threads; beside the route stage of route_20; 47 min 27 s),,,,,,,,,6dbc5b2,ci.rst
