@@ -54,8 +54,8 @@ run at the earlier RTL, left no rule a piece after its route and no marker, slew
 capacitance pin after its first ECO timing round (setup +0.020 ns), and ended with its
 machine before sign-off. `route_20` (`runs/route20.rst`) is a whole run from an empty
 build folder with the current RTL, on a machine that runs the flow at about half the
-speed: its stages to the trunk route took 51 minutes, and its route stage was at its
-iteration 3 at the last record, so no layout of the current RTL has reached the ECO
+speed: its stages to the trunk route took 51 minutes, and its route stage had finished
+10 of its 30 iterations at the last record, so no layout of the current RTL has reached the ECO
 stage or sign-off.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
