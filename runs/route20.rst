@@ -109,3 +109,21 @@ Four-state reset check
 clock tree and the repair buffers) passed in 4 minutes 48 seconds: no unknown output in
 9,825 clk cycles through reset and one frame of three small levels, 198 requests and 12
 field words. The final netlist does not exist yet.
+
+Scan simulation and the SDC views
+---------------------------------
+
+``make scan-sim`` on ``route_20``'s placed database passed: 20 chains hold all 9,668
+scan flops, and every chain shifts and captures.
+
+The SDC views of ``flow/views_sdc.tcl`` were written as a trial from the tree stage's
+database (``5_cts.odb``) in place of a final one, with SPEF from ``estimate_parasitics
+-placement``, since no final database exists. Each mode's view held 80 scan port
+delays, and ``make views-check-sdc-func`` and ``-shift`` read them in plain ``sta`` and
+passed. The same check failed on a copy of ``constraints/func.sdc`` at its source line,
+and on a copy without the scan section on both ideal clocks and 40 untimed scan ports.
+
+``runs/route20.png`` shows the trunk stage's database (``6_1_trunks.odb``), with the
+clock trunks routed and the signal nets not yet routed, drawn by ``python3
+scripts/layout_picture.py build/ifrane_bve/6_1_trunks.odb build/ifrane_bve/rules/rules.json
+runs/route20.png``. The picture's title says routed because the script always says so.

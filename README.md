@@ -74,7 +74,7 @@ figure. The table gives each target with the latest figure and the run that made
 | placed setup, ss_100C_1v60, 5% OCV, 375 ps, ideal clocks | WNS -0.63 ns or better | -0.378 ns on one band 2 read-data input, TNS -0.378 ns, at a density of 0.50 | `place_10`, 45b67ae | closed |
 | utilization at the start of placement | 45% | 45.2% (cells over the core less the SRAMs and their halos, strips included) | `place_10`, 45b67ae | closed |
 | early sign-off on the placed database (sdc, constrained, exceptions, taps) | no failure | SIGNOFF PARTIAL, no failure | `ci_948e48b`, 948e48b | closed |
-| scan chains | 512 flops each at most | 20 chains, 500 flops at most, shift and capture pass | `make signoff` chain at 7bf0495 on `place_15` | closed |
+| scan chains | 512 flops each at most | 20 chains of 9,668 scan flops, 500 at most, shift and capture pass | `make scan-sim` on `route_20`'s placed database, e3e0d5e | closed |
 | setup after the clock tree, ss_100C_1v60 (estimated parasitics) | 0 ns or better | +0.015 ns | `cts_24`, ed3b406 | closed |
 | hold after the clock tree, ss and ff | 0 ns or better | +0.488 ns and +0.100 ns | `cts_24`, ed3b406 | closed before routing |
 | clock insertion delay to the frame-store port registers, ss | within 2.5 ns (clock report) | 1.947 to 2.067 ns (extracted parasitics) | clock report of `signoff_route18`, c652f8e | closed |
@@ -86,6 +86,8 @@ figure. The table gives each target with the latest figure and the run that made
 | detailed routing violations | 0 | 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes; 0 after each of its ECO rounds, and sign-off's routing check finds none | `route_18`, 6ba1a98; `signoff_route18`, c652f8e | closed at sign-off |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0 | `signoff_route18`, c652f8e | open: capacitance, rule a |
 | rule a after the route stage (clock trunks on met3 and met4 only) | 0 | 0 pieces with the trunks held during the route (256 in `route_18`); 0 trunks with a piece after ECO round 3 of `signoff_route19` | `route_19`, 5438ce7; `signoff_route19` round 3, 5301d69 | closed at the route and ECO round 3; open at sign-off until a whole run reaches it |
+| whole `make signoff` of the current RTL | SIGNOFF PASS | not reached: `route_20`'s route stage had 4,029 violations after 10 of 30 iterations when the session ended; the last whole run, `signoff_route18` at the earlier RTL, is SIGNOFF FAIL | `route_20`, a5b64be; `signoff_route18`, c652f8e | open |
+| SDC views read alone in a plain timer | pass on the final database's views | pass on a trial from `route_20`'s tree stage database with estimated parasitics; no final database yet | `route_20` trial, b50b177 | open until a final database |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
 ## Building and testing
