@@ -89,7 +89,7 @@ TRUNKS_DB := $(BUILD_DIR)/6_1_trunks.odb
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: groute route-trunks views gds
+.PHONY: groute route-trunks route-start views gds
 
 groute: cts
 	$(call run_stage,groute,flow/global_route.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/clock_routing.tcl $(CTS_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/global_route.tcl,$(GROUTE_DB))
@@ -98,8 +98,14 @@ groute: cts
 route-trunks: groute
 	$(call run_stage,route_trunks,flow/route_trunks.tcl $(LAYOUT_SETTINGS) $(GROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route_trunks.tcl,$(TRUNKS_DB))
 
-route: route-trunks
-	$(call run_stage,route,flow/route.tcl flow/hold_trunks.py scripts/check_rules.py flow/clock_trunks.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(TRUNKS_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
+# The route runs in two sessions, so that a stopped run starts again from the first one's database.
+ROUTE_START_DB := $(BUILD_DIR)/6_route_start.odb
+
+route-start: route-trunks
+	$(call run_stage,route_start,flow/route.tcl flow/hold_trunks.py scripts/check_rules.py flow/clock_trunks.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(TRUNKS_DB),env ROUTE_PART=start $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_START_DB))
+
+route: route-start
+	$(call run_stage,route,flow/route.tcl flow/clock_trunks.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(ROUTE_START_DB) $(BUILD_DIR)/route_held.txt $(BUILD_DIR)/route_held.txt.guides,env ROUTE_PART=finish $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
 	@cat $(BUILD_DIR)/reports/route_metrics.txt
 
 eco: route
