@@ -165,3 +165,7 @@ check-feeds`` (PASS, 36 VDD and 36 VSS straps).
 
 Run ci_6dbc5b2 ran on 3 threads beside the route stage of ``route_20`` and passed in 47
 minutes 27 seconds. The commits after it change only run records and the README.
+
+Run ci_53b8114 ran on 3 threads beside the route stage's first session of ``route_21``
+(12 threads) and passed in 45 minutes 39 seconds. It is the first CI run with the route
+stage in two sessions, which CI does not reach.

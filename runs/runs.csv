@@ -220,3 +220,4 @@ groute_20,global routing of route_20 (first two attempts stopped on overflow: 39
 ir_20,sign-off power and ir on route_20's trunk-stage database with the supplies fed at the met5 strap ends (122.6 mW; VDD 0.79%; VSS 0.77%),,,,,,,,,a5b64be,route20.rst
 route_20,route stage of route_20 with the current RTL (10 of 30 iterations in 218 minutes at the record: 4029 violations; stopped by the session end),,,,,4029,,,,a5b64be,route20.rst
 ci_6dbc5b2,CI on a clean checkout (pass; 3 threads; beside the route stage of route_20; 47 min 27 s),,,,,,,,,6dbc5b2,ci.rst
+ci_53b8114,CI on a clean checkout (pass; 3 threads; beside the first route session of route_21; 45 min 39 s),,,,,,,,,53b8114,ci.rst
