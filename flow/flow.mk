@@ -29,7 +29,7 @@ define run_stage
 	  rm -f $(BUILD_DIR)/stamps/$(1); \
 	  echo "$(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  if ! $(3) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
+	  if ! STAGE_HASH=$$hash $(3) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
 	    tail -n 30 $(BUILD_DIR)/logs/$(1).log; \
 	    echo "$(1): failed"; \
 	    exit 1; \
@@ -98,14 +98,17 @@ groute: cts
 route-trunks: groute
 	$(call run_stage,route_trunks,flow/route_trunks.tcl $(LAYOUT_SETTINGS) $(GROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route_trunks.tcl,$(TRUNKS_DB))
 
-# The route runs in two sessions, so that a stopped run starts again from the first one's database.
+# The route runs in sessions of the router of their own: route-start the first (flow/route_start.tcl), route the
+# others (flow/route.tcl), which a stopped run takes up after the last whole one. The branch of flow/route_start.tcl
+# for a second session is no longer called; it stays until the first session has to run again for other reasons,
+# since any change to the file runs that session's two hours again.
 ROUTE_START_DB := $(BUILD_DIR)/6_route_start.odb
 
 route-start: route-trunks
-	$(call run_stage,route_start,flow/route.tcl flow/hold_trunks.py scripts/check_rules.py flow/clock_trunks.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(TRUNKS_DB),env ROUTE_PART=start $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_START_DB))
+	$(call run_stage,route_start,flow/route_start.tcl flow/hold_trunks.py scripts/check_rules.py flow/clock_trunks.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(TRUNKS_DB),env ROUTE_PART=start $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route_start.tcl,$(ROUTE_START_DB))
 
 route: route-start
-	$(call run_stage,route,flow/route.tcl flow/clock_trunks.tcl $(LAYOUT_SETTINGS) constraints/func.sdc $(RULES_DIR)/padding.tcl $(ROUTE_START_DB) $(BUILD_DIR)/route_held.txt $(BUILD_DIR)/route_held.txt.guides,env ROUTE_PART=finish $(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
+	$(call run_stage,route,flow/route.tcl flow/clock_trunks.tcl $(LAYOUT_SETTINGS) $(ROUTE_START_DB) $(BUILD_DIR)/route_held.txt $(BUILD_DIR)/route_held.txt.guides,$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route.tcl,$(ROUTE_DB))
 	@cat $(BUILD_DIR)/reports/route_metrics.txt
 
 eco: route
