@@ -169,3 +169,7 @@ minutes 27 seconds. The commits after it change only run records and the README.
 Run ci_53b8114 ran on 3 threads beside the route stage's first session of ``route_21``
 (12 threads) and passed in 45 minutes 39 seconds. It is the first CI run with the route
 stage in two sessions, which CI does not reach.
+
+Run ci_a2277ed ran on 3 threads beside session 2 of ``route_21``'s ``make route`` (12
+threads) and passed in 39 minutes 45 seconds. The commits after it change only run
+records, the README and ``signoff/pending``.

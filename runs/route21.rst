@@ -57,7 +57,10 @@ minutes and left 3,194 markers. Its iterations 0 to 2 kept the wires (10,508; 10
 those of the stopped second session, so the router gave the same result again at 12
 threads.
 
-SESSION_TWO
+Session 2, on session 1's database, took 60 minutes and left 1,810 markers: 3,193 after
+each of iterations 0 to 2, then 2,886; 2,681; 2,541; 2,341; 2,209; 1,974 and 1,810
+(from 10% to 7% an iteration). The session was the first one to run the same base-cost
+strategies a second time.
 
 The router's schedule
 ---------------------
@@ -74,4 +77,16 @@ ECO rounds' signal passes run the whole list on the whole design.
 
 OpenROAD's ``detailed_route -single_step_dr`` with ``::drt::step_dr``, which takes one
 strategy's nine values, runs chosen strategies one at a time, so that each session could
-take up the list where the last one stopped. STEP_TEST
+take up the list where the last one stopped. A trial on session 1's database, on 3 threads beside the
+run, called ``detailed_route -single_step_dr`` and then ``::drt::step_dr`` with the
+values of strategies 0 to 2 and ripup mode 3 (the mode that keeps wires), then with those
+of strategy 10 (``7 0 8 16 32 24 0.95 0 0``, the costs from the router's defaults of 8
+for route shapes and 32 for markers). The three keeping steps left 3,193 markers each, and
+the router numbered the fourth step its iteration 3 and started it with 3,193; the trial
+was stopped there, so its result is not known. The sessions still run the whole list
+from iteration 0; taking up the list in sessions is not built.
+
+Session 3 started at 04:29 UTC and was running when this record was written; the
+session's stop ends it, and a run that takes up this build folder starts again at
+session 3. The route's trunk release, the ECO stage and sign-off of ``route_21`` did not
+run.

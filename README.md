@@ -55,8 +55,12 @@ capacitance pin after its first ECO timing round (setup +0.020 ns), and ended wi
 machine before sign-off. `route_20` (`runs/route20.rst`) is a whole run from an empty
 build folder with the current RTL, on a machine that runs the flow at about half the
 speed: its stages to the trunk route took 51 minutes, and its route stage had finished
-10 of its 30 iterations at the last record, so no layout of the current RTL has reached the ECO
-stage or sign-off.
+10 of its 30 iterations when its session ended. The route now runs in sessions of the
+router of their own, which a stopped run takes up (4687dfa). `route_21`
+(`runs/route21.rst`) took up `route_20`'s build folder: its first route session left
+10,505 markers after iterations 0 to 5 in 117 minutes, and the next two sessions of `make
+route` left 3,194 and 1,810. No layout of the current RTL has reached the ECO stage or
+sign-off.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
@@ -86,7 +90,7 @@ figure. The table gives each target with the latest figure and the run that made
 | detailed routing violations | 0 | 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes; 0 after each of its ECO rounds, and sign-off's routing check finds none | `route_18`, 6ba1a98; `signoff_route18`, c652f8e | closed at sign-off |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0 | `signoff_route18`, c652f8e | open: capacitance, rule a |
 | rule a after the route stage (clock trunks on met3 and met4 only) | 0 | 0 pieces with the trunks held during the route (256 in `route_18`); 0 trunks with a piece after ECO round 3 of `signoff_route19` | `route_19`, 5438ce7; `signoff_route19` round 3, 5301d69 | closed at the route and ECO round 3; open at sign-off until a whole run reaches it |
-| whole `make signoff` of the current RTL | SIGNOFF PASS | not reached: `route_20`'s route stage had 4,029 violations after 10 of 30 iterations when the session ended; the last whole run, `signoff_route18` at the earlier RTL, is SIGNOFF FAIL | `route_20`, a5b64be; `signoff_route18`, c652f8e | open |
+| whole `make signoff` of the current RTL | SIGNOFF PASS | not reached: `route_21`'s route had 1,810 markers after its third session of the router when the session ended; the last whole run, `signoff_route18` at the earlier RTL, is SIGNOFF FAIL | `route_21`, 4687dfa; `signoff_route18`, c652f8e | open |
 | SDC views read alone in a plain timer | pass on the final database's views | pass on a trial from `route_20`'s tree stage database with estimated parasitics; no final database yet | `route_20` trial, b50b177 | open until a final database |
 | outline, fixed at RTL freeze | about 1.6:1 at 45% | 2,805.54 x 1,754.20 um (1.60:1), 45.3% at the start of placement; the locked limits hold its area and aspect | `place_15`, 7bf0495 | closed |
 
@@ -177,6 +181,6 @@ rebuild, and a copy made by every `make views` would always match.
   the final database and their check, and the four-state check on the final netlist wait
   for a whole run to reach the ECO stage and sign-off, and the IR drop with the supplies
   fed at the strap ends has been measured only on the trunk stage's database.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`). On the machine of `route_20` it took 41 min 59 s and 47 min 27 s on 3 threads beside the route stage (`ci_a55abb4`, `ci_6dbc5b2`).
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`). On the machine of `route_20` it took 41 min 59 s and 47 min 27 s on 3 threads beside the route stage (`ci_a55abb4`, `ci_6dbc5b2`), and 45 min 39 s and 39 min 45 s beside `route_21`'s route sessions (`ci_53b8114`, `ci_a2277ed`).
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
