@@ -86,7 +86,9 @@ the router numbered the fourth step its iteration 3 and started it with 3,193; t
 was stopped there, so its result is not known. The sessions still run the whole list
 from iteration 0; taking up the list in sessions is not built.
 
-Session 3 started at 04:29 UTC and was running when this record was written; the
+Session 3 started at 04:29 UTC. By 05:04 its iterations 0 to 7 stood at 1,810 three
+times, then 1,768; 1,744; 1,702; 1,684 and 1,623, from 2% to 4% an iteration: the
+base-cost strategies run a third time have nearly stopped taking markers off. The
 session's stop ends it, and a run that takes up this build folder starts again at
 session 3. The route's trunk release, the ECO stage and sign-off of ``route_21`` did not
 run.
