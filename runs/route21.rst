@@ -92,3 +92,9 @@ base-cost strategies run a third time have nearly stopped taking markers off. Th
 session's stop ends it, and a run that takes up this build folder starts again at
 session 3. The route's trunk release, the ECO stage and sign-off of ``route_21`` did not
 run.
+
+``runs/route21.png`` shows session 2's database (``route/chunk2.odb``), with 1,810
+markers left, drawn by ``python3 scripts/layout_picture.py
+build/ifrane_bve/route/chunk2.odb build/ifrane_bve/rules/rules.json runs/route21.png``.
+The clock trunks are held there as special wiring, which the script does not draw, and
+the picture's title says routed because the script always says so.
