@@ -99,7 +99,8 @@ route-trunks: groute
 	$(call run_stage,route_trunks,flow/route_trunks.tcl $(LAYOUT_SETTINGS) $(GROUTE_DB),$(OPENROAD) -no_init -exit -threads $(NUM_THREADS) flow/route_trunks.tcl,$(TRUNKS_DB))
 
 # The route runs in sessions of the router of their own: route-start the first (flow/route_start.tcl), route the
-# others (flow/route.tcl), which a stopped run takes up after the last whole one. The branch of flow/route_start.tcl
+# others (flow/route.tcl: two plain sessions, then sessions that go on down the router's strategy list in single-step
+# mode), which a stopped run takes up after the last whole one. The branch of flow/route_start.tcl
 # for a second session is no longer called; it stays until the first session has to run again for other reasons,
 # since any change to the file runs that session's two hours again.
 ROUTE_START_DB := $(BUILD_DIR)/6_route_start.odb

@@ -1,21 +1,64 @@
 # Detailed routing after the first session (flow/route_start.tcl), in sessions of the router of their own, each
 # taking up the last one's database, so that a stopped run starts again after the last whole session.
 #
-# Each session runs the router's iterations 0 to $route_chunk_end_iteration on the database before it. The router keeps
-# the wires that it finds and mends their markers: route_21's second session, on 6_route_start.odb, left 10,508,
-# 10,506 and 10,509 violations after its iterations 0 to 2 (10,505 before), and its iterations 3 to 5 went on to
-# 8,206, 6,826 and 5,833 in 10 to 11 minutes each on 12 threads (runs/route21.rst). Sessions run until one leaves no
-# marker, or $route_chunks of them have run. A last session gives the clock trunks their routed wires back, counts
-# the antenna violations and writes 6_route.odb.
+# The router keeps the wires of a routed database and mends their markers. Its schedule is a list of strategies, one
+# an iteration, whose costs rise and whose rip-up regions grow along the list. A plain detailed_route starts that list
+# again in every session: on a routed database its iterations 0 to 2 keep the wires, and iterations 3 to 9 repeat the
+# base costs. route_21's sessions of that form took 10,505 markers to 3,194 and then 1,810, and a third stalled at
+# 2% to 4% an iteration (runs/route21.rst). The sessions below therefore run the two plain sessions, then go on down
+# the list in single-step mode: each such session first runs one step that keeps the wires and finds their markers,
+# then the strategies from where the last session stopped. A session ends early when no marker is left, and the
+# sessions end when one leaves no marker or the list is spent. A last session gives the clock trunks their routed
+# wires back, counts the antenna violations and writes 6_route.odb.
 #
-# Each session's database is kept as route/chunkN.odb, with a key file that names the stage's input hash (STAGE_HASH,
-# which flow/flow.mk gives), the thread count and the session's number. A run whose key matches takes that session's
-# database instead of running it again; the router gives the same result at the same thread count.
+# Each session's database is kept as route/chunkN.odb with a key file. The key names the session's form and thread
+# count and, for the first session, the content hash of 6_route_start.odb and the layer and seed settings, for each
+# later one the key of the session before it. A run whose key matches takes that session's database instead of
+# running it again; the router gives the same result at the same thread count. Changing the form of a session runs
+# that session and the ones after it again. ROUTE_PART=keys prints the keys and runs nothing.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
-set route_chunk_end_iteration 9
-set route_chunks 4
+
+# The sessions: "plain E" runs detailed_route's iterations 0 to E; "steps A B" runs the router's strategies A to B.
+set route_sessions {
+  {plain 9}
+  {plain 9}
+  {steps 10 16}
+  {steps 17 24}
+  {steps 25 32}
+  {steps 33 40}
+  {steps 41 48}
+  {steps 49 56}
+}
+
+# The router's strategies 10 to 56 (OpenROAD drt, FlexDR strategy list), as size, offset, maze end iteration, costs of
+# a DRC, a marker and a fixed shape, marker decay and rip-up mode (0 DRC, 1 ALL, 2 NEARDRC). The costs are given as
+# multiples of the router's shape cost (8) and marker cost (32); guides are not followed from strategy 3 on.
+set route_shape_cost 8
+set route_marker_cost 32
+set route_strategies {
+  10 {7  0  8  2 1   3 0.95  0}  11 {7 -1  8  2 1   3 0.95  0}  12 {7 -2  8  2 1   3 0.95  0}
+  13 {7 -3  8  2 1   3 0.95  0}  14 {7 -4  8  2 1   3 0.95  0}  15 {7 -5  8  2 1   4 0.95  0}
+  16 {7 -6  8  2 1   4 0.95  0}  17 {7 -3  8  1 1   4 0.95  1}  18 {7  0  8  4 1   4 0.95  0}
+  19 {7 -1  8  4 1   4 0.95  0}  20 {7 -2  8  4 1  10 0.95  0}  21 {7 -3  8  4 1  10 0.95  0}
+  22 {7 -4  8  4 1  10 0.95  0}  23 {7 -5  8  1 1  10 0.95  2}  24 {7 -6  8  4 1  10 0.95  0}
+  25 {5 -2  8  1 1  10 0.95  1}  26 {7  0  8  8 2  10 0.95  0}  27 {7 -1  8  8 2  10 0.95  0}
+  28 {7 -2  8  8 2  10 0.95  0}  29 {7 -3  8  8 2  10 0.95  0}  30 {7 -4  8  1 1  50 0.95  2}
+  31 {7 -5  8  8 2  50 0.95  0}  32 {7 -6  8  8 2  50 0.95  0}  33 {3 -1  8  1 1  50 0.95  1}
+  34 {7  0  8 16 4  50 0.95  0}  35 {7 -1  8 16 4  50 0.95  0}  36 {7 -2  8 16 4  50 0.95  0}
+  37 {7 -3  8  1 1  50 0.95  2}  38 {7 -4  8 16 4  50 0.95  0}  39 {7 -5  8 16 4  50 0.95  0}
+  40 {7 -6  8 16 4 100 0.99  0}  41 {3 -2  8  1 1 100 0.99  1}  42 {7  0 16 16 4 100 0.99  0}
+  43 {7 -1 16 16 4 100 0.99  0}  44 {7 -2 16  1 1 100 0.99  2}  45 {7 -3 16 16 4 100 0.99  0}
+  46 {7 -4 16 16 4 100 0.99  0}  47 {7 -5 16 16 4 100 0.99  0}  48 {7 -6 16 16 4 100 0.99  0}
+  49 {3  0  8  1 1 100 0.99  1}  50 {7  0 32 32 8 100 0.999 0}  51 {7 -1 32  1 1 100 0.999 2}
+  52 {7 -2 32 32 8 100 0.999 0}  53 {7 -3 32 32 8 100 0.999 0}  54 {7 -4 32 32 8 100 0.999 0}
+  55 {7 -5 32 32 8 100 0.999 0}  56 {7 -6 32 32 8 100 0.999 0}
+}
+
+# The first step of a single-step session: the router's iteration 0 in its incremental form (rip-up mode 3), which
+# keeps the routed wires and finds their markers, so that the strategies after it know where to rip up.
+set route_seed_step {7 0 3 8 0 8 0.95 3 1}
 
 proc count_markers {report} {
   if {![file exists $report]} {
@@ -28,11 +71,33 @@ set part [expr {[info exists ::env(ROUTE_PART)] ? $::env(ROUTE_PART) : "driver"}
 
 if {$part eq "chunk"} {
   # one session of the router
+  set form $::env(ROUTE_FORM)
   set_thread_count $threads
   read_db $::env(ROUTE_IN)
   set_routing_layers -signal $signal_layers
-  detailed_route -droute_end_iter $route_chunk_end_iteration -or_seed $route_seed \
-    -output_drc $::env(ROUTE_REPORT) -drc_report_iter_step 1 -verbose 1
+  if {[lindex $form 0] eq "plain"} {
+    detailed_route -droute_end_iter [lindex $form 1] -or_seed $route_seed \
+      -output_drc $::env(ROUTE_REPORT) -drc_report_iter_step 1 -verbose 1
+  } elseif {[lindex $form 0] eq "steps"} {
+    detailed_route -single_step_dr -or_seed $route_seed -output_drc $::env(ROUTE_REPORT) -verbose 1
+    ::drt::step_dr {*}$route_seed_step
+    set markers [::drt::detailed_route_num_drvs]
+    puts "route: seed step left $markers markers"
+    for {set index [lindex $form 1]} {$markers > 0 && $index <= [lindex $form 2]} {incr index} {
+      if {![dict exists $route_strategies $index]} {
+        error "route: no strategy $index"
+      }
+      lassign [dict get $route_strategies $index] size offset maze drc marker fixed decay mode
+      set start [clock seconds]
+      ::drt::step_dr $size $offset $maze [expr {$drc * $route_shape_cost}] [expr {$marker * $route_marker_cost}] \
+        [expr {$fixed * $route_shape_cost}] $decay $mode 0
+      set markers [::drt::detailed_route_num_drvs]
+      puts "route: strategy $index left $markers markers in [expr {[clock seconds] - $start}] s"
+    }
+    ::drt::step_end
+  } else {
+    error "route: session form $form is neither plain nor steps"
+  }
   write_db $::env(ROUTE_OUT)
   exit
 }
@@ -56,27 +121,42 @@ if {$part eq "release"} {
   exit
 }
 
-if {$part ne "driver"} {
-  error "route: ROUTE_PART is $part, not chunk or release"
+if {$part ni {driver keys}} {
+  error "route: ROUTE_PART is $part, not chunk, release, keys or driver"
 }
-if {![info exists ::env(STAGE_HASH)] || $::env(STAGE_HASH) eq ""} {
-  error "route: STAGE_HASH is not set; run the stage through make route"
+
+# the key of each session, in order
+set digest [lindex [exec sha256sum $build/6_route_start.odb] 0]
+set key "start $digest layers $signal_layers seed $route_seed"
+set keys {}
+foreach form $route_sessions {
+  set key "after [lindex [exec sha256sum << $key] 0] threads $threads form $form"
+  lappend keys $key
 }
+if {$part eq "keys"} {
+  set chunk 0
+  foreach key $keys {
+    puts "session [incr chunk]: $key"
+  }
+  exit
+}
+
 file mkdir $build/route
 set db $build/6_route_start.odb
 set last_report $reports/route_start_drc.rpt
-for {set chunk 1} {$chunk <= $route_chunks} {incr chunk} {
+set chunk 0
+foreach form $route_sessions key $keys {
+  incr chunk
   set out $build/route/chunk$chunk.odb
   set report $reports/route_drc_$chunk.rpt
-  set key "$::env(STAGE_HASH) threads $threads session $chunk"
   set key_file $out.key
   if {[file exists $out] && [file exists $report] && [file exists $key_file]
       && [string trim [read [open $key_file]]] eq $key} {
-    puts "route: session $chunk taken from an earlier run of the same inputs ([file tail $out])"
+    puts "route: session $chunk ($form) taken from an earlier run of the same inputs ([file tail $out])"
   } else {
-    file delete $out $key_file
+    file delete $out $key_file $report
     set start [clock seconds]
-    exec env ROUTE_PART=chunk ROUTE_IN=$db ROUTE_OUT=$out ROUTE_REPORT=$report \
+    exec env ROUTE_PART=chunk ROUTE_FORM=$form ROUTE_IN=$db ROUTE_OUT=$out ROUTE_REPORT=$report \
       [info nameofexecutable] -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
     if {![file exists $out]} {
       error "route: session $chunk wrote no database"
@@ -84,7 +164,7 @@ for {set chunk 1} {$chunk <= $route_chunks} {incr chunk} {
     set key_channel [open $key_file w]
     puts $key_channel $key
     close $key_channel
-    puts "route: session $chunk took [expr {([clock seconds] - $start) / 60}] minutes"
+    puts "route: session $chunk ($form) took [expr {([clock seconds] - $start) / 60}] minutes"
   }
   set markers [count_markers $report]
   puts "route: session $chunk left $markers router markers"
