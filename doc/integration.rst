@@ -200,7 +200,7 @@ first rising edge that samples the pin low, or high after it rises.
      - From the third ``clk`` edge, ``fs_rsp_ready`` is high for 257 cycles. Every
        response in the first 256, the drain, is dropped, and no request is issued.
      - A ring frame whose first byte is sampled at the first ``ring_clk`` edge after
-       release, or later, is executed. A frame whose first byte was sampled earlier
+       the pin rises, or later, is executed. A frame whose first byte was sampled earlier
        passes on nothing more.
 
 The drain holds only if the fabric offers every response within 240 ``clk`` cycles of

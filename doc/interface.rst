@@ -112,7 +112,8 @@ counts in the frame figure of :doc:`specification`. A frame start that arrives w
 frame runs, or while the block drains after ``rst_n``, is held one deep and starts the
 next frame as soon as the block is idle. Each frame start that arrives while a frame
 runs adds one to the overrun count in ``STATUS``, and a second one while one is already
-held is dropped.
+held is dropped. A frame start sampled at the clk edge that transfers the last field
+word arrives after that frame.
 
 A frame begins with the frame-start handshake, which copies the committed register set
 into the clk domain's shadow copy. The frame then uses the shadow copy alone, so a
@@ -230,10 +231,13 @@ While ``ring_rst_n`` is low
   was sampled earlier, while ``ring_rst_n`` was low or before it fell, passes on nothing
   after edge 1.
 
-A frame start while the ring domain is in reset, or a handshake that a reset of either
-domain interrupts, keeps the shadow copy that the clk domain held before. Here the ring
-domain counts as in reset until the second clk edge after the second ``ring_clk`` edge
-that follows the rise of ``ring_rst_n``, when the clk domain sees it running again.
+A frame whose handshake begins while the clk domain sees the ring domain in reset, or
+whose handshake a reset of either domain interrupts, keeps the shadow copy that the clk
+domain held before. The clk domain sees the ring domain running again from the second
+clk edge after the second ``ring_clk`` edge that follows the rise of ``ring_rst_n``.
+The handshake begins at the third clk edge after a frame start is sampled with the
+block idle, and for a held frame start at the second clk edge after the last field
+word of the frame before it is transferred.
 When the acknowledge has already crossed into the clk domain as the ring reset arrives
 (a window of about two ``clk`` cycles), the handshake completes with the committed set
 instead. It never loads a mixture of two register sets.

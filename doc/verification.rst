@@ -241,8 +241,8 @@ carry random data and come as late as the fabric's 240-cycle limit allows, so th
 arrive near the end of the drain. A stale response taken as data can change the next
 frame's words, and a request during the drain fails the run at once.
 
-:doc:`interface` states that a frame start during a ring reset, and a handshake that a
-reset interrupts, keep the previous shadow copy. In ``reset_ring`` the committed set
+:doc:`interface` states that a frame whose handshake begins during a ring reset, and a
+handshake that a reset interrupts, keep the previous shadow copy. In ``reset_ring`` the committed set
 equals that copy when the handshake starts, so a completed and an interrupted
 handshake give the same frame. The reset values would give a 1080p frame, and a
 mixture of two sets would give other words, so either fails the word compare.
