@@ -173,3 +173,8 @@ stage in two sessions, which CI does not reach.
 Run ci_a2277ed ran on 3 threads beside session 2 of ``route_21``'s ``make route`` (12
 threads) and passed in 39 minutes 45 seconds. The commits after it change only run
 records, the README and ``signoff/pending``.
+
+Run ci_39c8998 ran on 3 threads beside ``route_22``'s route sessions (12 threads) and
+passed in 36 minutes 1 second. It is the first CI run with the route sessions in
+single-step mode, which CI does not reach, and with the interface text of the shadow
+copy at a ring reset.

@@ -223,3 +223,4 @@ ci_6dbc5b2,CI on a clean checkout (pass; 3 threads; beside the route stage of ro
 ci_53b8114,CI on a clean checkout (pass; 3 threads; beside the first route session of route_21; 45 min 39 s),,,,,,,,,53b8114,ci.rst
 route_21,route of route_21 in sessions (first session iterations 0-5: 10505 markers in 117 min; make route session 1: 3194 in 84 min; session 2: 1810 in 60 min; session 3 stopped by the session end),,,,,1810,,,,4687dfa,route21.rst
 ci_a2277ed,CI on a clean checkout (pass; 3 threads; beside route_21's route sessions; 39 min 45 s),,,,,,,,,a2277ed,ci.rst
+ci_39c8998,CI on a clean checkout (pass; 3 threads; beside route_22's route sessions; 36 min 1 s),,,,,,,,,39c8998,ci.rst
