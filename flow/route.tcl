@@ -20,7 +20,17 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
 
-# The sessions: "plain E" runs detailed_route's iterations 0 to E; "steps A B" runs the router's strategies A to B.
+# The sessions: "plain E" runs detailed_route's iterations 0 to E; "steps A B" runs the router's strategies A to B;
+# "steps A B grow" leaves out the strategies that rip up every region and grows the clip size.
+#
+# In a plain detailed_route the router grows the clip size of its later strategies by 2 after each iteration in which
+# a region stayed congested, up to 18 more, and single-step mode takes each size as given. In route_22, strategies 10
+# to 32 at clip size 7 took 1,810 markers to 39, but strategy 33, which rips up every region, raised them to 573 and
+# the four after it left 113, 94, 94 and 94 (runs/route22.rst). From session 7 on, the driver leaves out the strategies
+# that rip up every region, and grows the clip size by 2 after each step that takes off less than a tenth of the
+# markers, up to $route_growth_limit more, the router's own limit; the growth carries on into the next session
+# (route/chunkN.odb.growth). The router's congestion flag is not visible from a script, so a step that leaves most
+# markers stands in for it.
 set route_sessions {
   {plain 9}
   {plain 9}
@@ -28,13 +38,15 @@ set route_sessions {
   {steps 17 24}
   {steps 25 32}
   {steps 33 40}
-  {steps 41 48}
-  {steps 49 56}
+  {steps 41 48 grow}
+  {steps 49 56 grow}
+  {steps 57 64 grow}
 }
 
-# The router's strategies 10 to 56 (OpenROAD drt, FlexDR strategy list), as size, offset, maze end iteration, costs of
+# The router's strategies 10 to 64 (OpenROAD drt, FlexDR strategy list), as size, offset, maze end iteration, costs of
 # a DRC, a marker and a fixed shape, marker decay and rip-up mode (0 DRC, 1 ALL, 2 NEARDRC). The costs are given as
 # multiples of the router's shape cost (8) and marker cost (32); guides are not followed from strategy 3 on.
+set route_growth_limit 18
 set route_shape_cost 8
 set route_marker_cost 32
 set route_strategies {
@@ -53,7 +65,10 @@ set route_strategies {
   46 {7 -4 16 16 4 100 0.99  0}  47 {7 -5 16 16 4 100 0.99  0}  48 {7 -6 16 16 4 100 0.99  0}
   49 {3  0  8  1 1 100 0.99  1}  50 {7  0 32 32 8 100 0.999 0}  51 {7 -1 32  1 1 100 0.999 2}
   52 {7 -2 32 32 8 100 0.999 0}  53 {7 -3 32 32 8 100 0.999 0}  54 {7 -4 32 32 8 100 0.999 0}
-  55 {7 -5 32 32 8 100 0.999 0}  56 {7 -6 32 32 8 100 0.999 0}
+  55 {7 -5 32 32 8 100 0.999 0}  56 {7 -6 32 32 8 100 0.999 0}  57 {3 -1  8  1 1 100 0.999 1}
+  58 {7  0 64  1 1 100 0.999 2}  59 {7 -1 64 64 16 100 0.999 0} 60 {7 -2 64 64 16 100 0.999 0}
+  61 {7 -3 64 64 16 100 0.999 0} 62 {7 -4 64 64 16 100 0.999 0} 63 {7 -5 64 64 16 100 0.999 0}
+  64 {7 -6 64 64 16 100 0.999 0}
 }
 
 # The first step of a single-step session: the router's iteration 0 in its incremental form (rip-up mode 3), which
@@ -83,18 +98,32 @@ if {$part eq "chunk"} {
     ::drt::step_dr {*}$route_seed_step
     set markers [::drt::detailed_route_num_drvs]
     puts "route: seed step left $markers markers"
+    set grow [expr {[lindex $form 3] eq "grow"}]
+    set growth [expr {$grow ? $::env(ROUTE_GROWTH) : 0}]
     for {set index [lindex $form 1]} {$markers > 0 && $index <= [lindex $form 2]} {incr index} {
       if {![dict exists $route_strategies $index]} {
         error "route: no strategy $index"
       }
       lassign [dict get $route_strategies $index] size offset maze drc marker fixed decay mode
+      if {$grow && $mode == 1} {
+        puts "route: strategy $index (rip-up of every region) left out"
+        continue
+      }
+      set size [expr {$size + $growth}]
       set start [clock seconds]
+      set before $markers
       ::drt::step_dr $size $offset $maze [expr {$drc * $route_shape_cost}] [expr {$marker * $route_marker_cost}] \
         [expr {$fixed * $route_shape_cost}] $decay $mode 0
       set markers [::drt::detailed_route_num_drvs]
-      puts "route: strategy $index left $markers markers in [expr {[clock seconds] - $start}] s"
+      puts "route: strategy $index at clip size $size left $markers markers in [expr {[clock seconds] - $start}] s"
+      if {$grow && $markers > 0.9 * $before} {
+        set growth [expr {min($growth + 2, $route_growth_limit)}]
+      }
     }
     ::drt::step_end
+    set growth_channel [open $::env(ROUTE_OUT).growth w]
+    puts $growth_channel $growth
+    close $growth_channel
   } else {
     error "route: session form $form is neither plain nor steps"
   }
@@ -154,9 +183,10 @@ foreach form $route_sessions key $keys {
       && [string trim [read [open $key_file]]] eq $key} {
     puts "route: session $chunk ($form) taken from an earlier run of the same inputs ([file tail $out])"
   } else {
-    file delete $out $key_file $report
+    file delete $out $key_file $report $out.growth
+    set growth [expr {[file exists $db.growth] ? [string trim [read [open $db.growth]]] : 0}]
     set start [clock seconds]
-    exec env ROUTE_PART=chunk ROUTE_FORM=$form ROUTE_IN=$db ROUTE_OUT=$out ROUTE_REPORT=$report \
+    exec env ROUTE_PART=chunk ROUTE_FORM=$form ROUTE_GROWTH=$growth ROUTE_IN=$db ROUTE_OUT=$out ROUTE_REPORT=$report \
       [info nameofexecutable] -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
     if {![file exists $out]} {
       error "route: session $chunk wrote no database"
