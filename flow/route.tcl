@@ -30,7 +30,8 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 # that rip up every region, and grows the clip size by 2 after each step that takes off less than a tenth of the
 # markers, up to $route_growth_limit more, the router's own limit; the growth carries on into the next session
 # (route/chunkN.odb.growth). The router's congestion flag is not visible from a script, so a step that leaves most
-# markers stands in for it.
+# markers stands in for it. At clip size 9 a step took over 30 minutes on 12 threads, so these sessions hold two or
+# three strategies each, and a stop loses less work.
 set route_sessions {
   {plain 9}
   {plain 9}
@@ -38,9 +39,14 @@ set route_sessions {
   {steps 17 24}
   {steps 25 32}
   {steps 33 40}
-  {steps 41 48 grow}
-  {steps 49 56 grow}
-  {steps 57 64 grow}
+  {steps 41 43 grow}
+  {steps 44 45 grow}
+  {steps 46 47 grow}
+  {steps 48 50 grow}
+  {steps 51 53 grow}
+  {steps 54 56 grow}
+  {steps 57 60 grow}
+  {steps 61 64 grow}
 }
 
 # The router's strategies 10 to 64 (OpenROAD drt, FlexDR strategy list), as size, offset, maze end iteration, costs of
