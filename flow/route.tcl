@@ -25,9 +25,10 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 #
 # In a plain detailed_route the router grows the clip size of its later strategies by 2 after each iteration in which
 # a region stayed congested, up to 18 more, and single-step mode takes each size as given. In route_22, strategies 10
-# to 32 at clip size 7 took 1,810 markers to 39, but strategy 33, which rips up every region, raised them to 573 and
-# the four after it left 113, 94, 94 and 94 (runs/route22.rst). From session 7 on, the driver leaves out the strategies
-# that rip up every region, and grows the clip size by 2 after each step that takes off less than a tenth of the
+# to 32 at clip size 7 took 1,810 markers to 39, but strategy 33, which rips up every region, raised them to 573, and
+# strategies 34 to 40 left 43, of them 29 met4 shorts with obstructions at x = 990.5 um, beside the east edge of two
+# SRAMs, which session 5's database did not have (runs/route22.rst). From session 6 on, the driver leaves out the strategies that rip up
+# every region, and grows the clip size by 2 after each step that takes off less than a tenth of the
 # markers, up to $route_growth_limit more, the router's own limit; the growth carries on into the next session
 # (route/chunkN.odb.growth). The router's congestion flag is not visible from a script, so a step that leaves most
 # markers stands in for it. At clip size 9 a step took over 30 minutes on 12 threads, so these sessions hold two or
@@ -38,8 +39,10 @@ set route_sessions {
   {steps 10 16}
   {steps 17 24}
   {steps 25 32}
-  {steps 33 40}
-  {steps 41 43 grow}
+  {steps 33 35 grow}
+  {steps 36 38 grow}
+  {steps 39 41 grow}
+  {steps 42 43 grow}
   {steps 44 45 grow}
   {steps 46 47 grow}
   {steps 48 50 grow}
