@@ -1,0 +1,89 @@
+Run route_22: the route sessions down the router's strategy list
+================================================================
+
+``make route NUM_THREADS=12`` in a clean checkout at 38cf38a, with its build folder
+linked to ``route_21``'s, started at 06:11 UTC. The run is called ``route_22``. The
+stages up to ``route_start`` have the same inputs as in ``route_21``
+(``runs/route21.rst``), so their stamps matched and they did not run again.
+
+The sessions at 38cf38a
+-----------------------
+
+``flow/route.tcl`` runs eight sessions of the router, each on the last one's database:
+two of the form that ``route_21`` ran (the router's iterations 0 to 9), then six in
+single-step mode (``detailed_route -single_step_dr`` and ``::drt::step_dr``) that go on
+down the router's strategy list, strategies 10 to 16, 17 to 24, 25 to 32, 33 to 40, 41
+to 48 and 49 to 56. Each single-step session first runs one step with the values of the
+router's iteration 0 in its incremental form (rip-up mode 3), which keeps the wires and
+finds their markers: the router holds no marker of a database that it has just read,
+and a strategy that rips up around markers needs them. A session stops early when no marker is left, and the sessions stop
+after one that leaves none.
+
+Each session's key now names the content hash of ``6_route_start.odb``, the layer and
+seed settings and, for each later session, the key of the one before it, with the
+session's form and thread count. A change of the driver that leaves a session's form
+alone no longer runs that session again.
+
+Sessions 1 and 2 are the sessions 1 and 2 of ``route_21``'s ``make route``. Their key
+files, written at 4687dfa, name that commit's stage hash; the hash of 4687dfa's route
+inputs with this build folder's ``6_route_start.odb``, ``route_held.txt`` and its guides
+is that same hash (c5de3e9c…), and sessions 1 and 2 run the same commands at 38cf38a as
+at 4687dfa. Their key files were therefore rewritten by hand with the keys that
+``ROUTE_PART=keys`` prints at 38cf38a, and the old ones kept beside them as
+``chunkN.odb.key.4687dfa``. The run took both sessions up (3,194 and 1,810 markers).
+
+Single-step sessions
+--------------------
+
+Pin access and track assignment take about 5 minutes at the start of each session.
+
+Session 3 (strategies 10 to 16) took 37 minutes. Its seed step left 1,810 markers, the
+count of session 2's database, and strategies 10 to 16 left 1,407; 1,216; 1,010; 896;
+777; 766 and 657, in 3.3 to 5.9 minutes each: 22% to 1% a step, where ``route_21``'s
+session 3 of the plain form had taken off 2% to 4% an iteration at the base costs.
+
+Session 4 (strategies 17 to 24) took 66 minutes. Strategy 17 rips up every region, at
+offset -3, and took 33 minutes; it raised the count from 657 to 1,103. Strategies 18 to
+24 left 500; 351; 326; 272; 207; 200 and 150, in 1.8 to 6.8 minutes each.
+
+Session 5 (strategies 25 to 32) took 35 minutes. Strategy 25 rips up every region at
+clip size 5 and took 14 minutes; it raised the count from 150 to 384. Strategies 26 to 32
+left 101; 57; 49; 46; 46; 43 and 39, in 1.5 to 6.2 minutes each.
+
+Session 6 (strategies 33 to 40) took 55 minutes. Strategy 33 rips up every region at clip
+size 3 and took 11 minutes; it raised the count from 39 to 573. Strategies 34 to 40 left
+113; 94; 94; 94; 94; 43 and 43. Strategy 39 took 21 minutes, the others 0.5 to 5.7.
+
+Clip size
+---------
+
+In a plain ``detailed_route`` the router grows the clip size of each later strategy by 2
+after an iteration in which a region stayed congested, up to 18 more, except in the
+strategies that rip up every region. Single-step mode takes each strategy's size as
+given, so sessions 3 to 6 ran every strategy at its listed size (7, or 5 and 3 for
+strategies 25 and 33). The markers left sit in about ten spots of one to four gcells
+each in the spine (after session 5: near (1,200, 850), (1,670, 535), (538, 890),
+(543, 978) and (1,680, 369) um), mostly met1 and met2 shorts between two signal nets.
+
+Session 6's markers were of another kind than session 5's: 29 of its 43 were met4
+shorts with obstructions at x = 990.5 um, 0.45 um east of the east edge of the SRAMs
+``u_band_0`` and ``u_band_3`` (x = 573.5 to 990.04 um), at about ten heights, on nets
+such as ``u_mem_band.u_band_0.macro_read_data[13]``; session 5's 39 markers were met1, met2 and met3 alone. After strategy
+35 the count had stood at 94, of them 63 on met4.
+
+From f123b8b, the sessions after session 6 left out the strategies that rip up every
+region, and grew the clip size by 2 after each step that took off less than a tenth of
+the markers, up to 18 more, carrying the growth from one session to the next
+(``route/chunkN.odb.growth``). The router's own congestion flag cannot be read from a
+script, so a step that leaves most markers stands in for it. The run was stopped as
+session 7 started, and ``make route`` started again at f123b8b at 09:32 UTC and took
+sessions 1 to 6 up. Session 7's seed step left 43 markers, strategy 41 was left out,
+strategy 42 at clip size 7 left 43 in 57 s, and strategy 43 at clip size 9 had run 31
+minutes and reached 60% of its regions when the run was stopped again.
+
+From af795b5 the sessions after session 6 hold two or three strategies each, so that a
+stop loses less work, and from daa41fb session 6 too runs in that form: strategies 33
+to 35, 36 to 38 and so on to 64, in eleven sessions, with the rip-up of every region
+left out and the clip size grown. Sessions 1 to 5 keep their keys; session 6's old
+database and report are kept outside the build's route folder. ``make route`` started
+again at daa41fb at 10:11 UTC and took sessions 1 to 5 up.
