@@ -33,6 +33,11 @@ source [file join [file dirname [info script]] layout_settings.tcl]
 # (route/chunkN.odb.growth). The router's congestion flag is not visible from a script, so a step that leaves most
 # markers stands in for it. At clip size 9 a step took over 30 minutes on 12 threads, so these sessions hold two or
 # three strategies each, and a stop loses less work.
+#
+# The list ends at strategy 38. The markers stood at 35 through strategies 35 to 38, at clip sizes 9 to 15, in the
+# same spots, each among abutting small cells (mostly met1 and met2 shorts of about one via pad between two signal
+# nets). The ECO stage's first round takes the wires off every net that a
+# marker of the route names and routes those nets anew.
 set route_sessions {
   {plain 9}
   {plain 9}
@@ -41,15 +46,6 @@ set route_sessions {
   {steps 25 32}
   {steps 33 35 grow}
   {steps 36 38 grow}
-  {steps 39 41 grow}
-  {steps 42 43 grow}
-  {steps 44 45 grow}
-  {steps 46 47 grow}
-  {steps 48 50 grow}
-  {steps 51 53 grow}
-  {steps 54 56 grow}
-  {steps 57 60 grow}
-  {steps 61 64 grow}
 }
 
 # The router's strategies 10 to 64 (OpenROAD drt, FlexDR strategy list), as size, offset, maze end iteration, costs of
