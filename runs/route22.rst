@@ -87,3 +87,38 @@ to 35, 36 to 38 and so on to 64, in eleven sessions, with the rip-up of every re
 left out and the clip size grown. Sessions 1 to 5 keep their keys; session 6's old
 database and report are kept outside the build's route folder. ``make route`` started
 again at daa41fb at 10:11 UTC and took sessions 1 to 5 up.
+
+Sessions 6 and 7 in the new form
+--------------------------------
+
+Session 6 (strategies 33 to 35, with 33 left out) took 10 minutes on session 5's
+database: strategy 34 at clip size 7 left 37 markers and strategy 35 at clip size 9
+left 35, in about 3 minutes each. Session 7 (strategies 36 to 38) took 24 minutes and
+left 35 after each step, at clip sizes 11, 13 and 15 (3.2, 12.5 and 3.2 minutes).
+
+The 35 markers of sessions 6 and 7 stand in spots that session 5's 39 held too:
+near (540, 890), (545, 980), (1,155, 835), (1,195 to 1,205, 830 to 860), (1,215, 905),
+(1,670 to 1,675, 530 to 540) and (1,680, 370) um. They are met1 and met2 shorts of about
+one via pad (0.14 um) and met1 spacing between two signal nets, and one met3 short with
+the clock net ``clk_level_3_2_repeat_1_net``. Each spot lies among abutting small cells
+(``nand2_1``, ``nor2_1``, ``o21ai_0``, ``a21oi_1``, ``xor2_1`` and flip-flops) with no
+free site between them. The clip size did not change them, so from e5d6c96 the session
+list ends at strategy 38, and session 8, which had started on strategies 39 to 41, was
+stopped. The ECO stage's first round takes the wires off every signal net that a marker
+of the route names and routes those nets anew; whether that mends these spots, or
+whether the cells there must be spread apart, is not yet known.
+
+Release
+-------
+
+``make route`` at e5d6c96 took sessions 1 to 7 up and ran the last session in 17 s: it
+gave back the 337 held clock trunks, counted 246 nets with antenna violations on the
+routed wires (``check_antennas``; 120 in ``route_18`` at the earlier RTL) and wrote
+``6_route.odb`` with 35 router markers. The route took 117 minutes for its first
+session and 84, 60, 37, 66, 35, 10 and 24 minutes for the seven sessions kept, about
+7.2 hours in all, besides the sessions and steps that were stopped. ``make signoff
+NUM_THREADS=12 SIGNOFF_THREADS=12`` then started the ECO stage at 10:55 UTC.
+
+``runs/route22.png`` shows ``6_route.odb``, with the trunks given back, drawn by
+``python3 scripts/layout_picture.py build/ifrane_bve/6_route.odb
+build/ifrane_bve/rules/rules.json runs/route22.png``.

@@ -224,3 +224,4 @@ ci_53b8114,CI on a clean checkout (pass; 3 threads; beside the first route sessi
 route_21,route of route_21 in sessions (first session iterations 0-5: 10505 markers in 117 min; make route session 1: 3194 in 84 min; session 2: 1810 in 60 min; session 3 stopped by the session end),,,,,1810,,,,4687dfa,route21.rst
 ci_a2277ed,CI on a clean checkout (pass; 3 threads; beside route_21's route sessions; 39 min 45 s),,,,,,,,,a2277ed,ci.rst
 ci_39c8998,CI on a clean checkout (pass; 3 threads; beside route_22's route sessions; 36 min 1 s),,,,,,,,,39c8998,ci.rst
+route_22,route of route_22 in sessions (plain sessions 1-2 from route_21: 1810 markers; single-step sessions 3-5 strategies 10-32: 39; sessions 6-7 strategies 34-38 with clip growth: 35; 246 antenna nets),,,,,35,,,,e5d6c96,route22.rst
