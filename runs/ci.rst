@@ -178,3 +178,7 @@ Run ci_39c8998 ran on 3 threads beside ``route_22``'s route sessions (12 threads
 passed in 36 minutes 1 second. It is the first CI run with the route sessions in
 single-step mode, which CI does not reach, and with the interface text of the shadow
 copy at a ring reset.
+
+Run ci_e5d6c96 ran on 3 threads beside ``route_22``'s route release and ECO stage (12
+threads) and passed in 42 minutes 17 seconds. The commits after it change only run
+records, the README and ``signoff/pending``.

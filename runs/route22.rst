@@ -122,3 +122,17 @@ NUM_THREADS=12 SIGNOFF_THREADS=12`` then started the ECO stage at 10:55 UTC.
 ``runs/route22.png`` shows ``6_route.odb``, with the trunks given back, drawn by
 ``python3 scripts/layout_picture.py build/ifrane_bve/6_route.odb
 build/ifrane_bve/rules/rules.json runs/route22.png``.
+
+ECO stage, round 1
+------------------
+
+The ECO stage extracted ``6_route.odb`` and began round 1 with setup -0.768 ns and hold
++0.068 ns (worst of the corners, on its own extraction), 4 slew pins, 0 capacitance
+pins and 246 antenna nets. Global routing had left setup +0.002 ns at ss. Round 1 is
+an antenna round: it placed 616 diodes on 466 nets and took the wires off the 30 nets
+that the route's markers name. Its trunk pass routed 15 clock trunks on met3 and met4
+(893 and then 908 violations after its iterations 1 and 2). Its signal pass then stood
+at 11,486; 5,386; 4,928 and 3,197 violations after iterations 0 to 3, at 11:43 UTC.
+The session's end stops the round before it writes ``eco/round1.odb``, so the next run
+starts the ECO stage again from ``6_route.odb``. Whether the marker nets' new routes
+mend the 35 spots is not known.
