@@ -92,7 +92,7 @@ figure. The table gives each target with the latest figure and the run that made
 | port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | port registers 0.303 ns at most; clock pin slew 143.3 ps at tt | `signoff_route18`, c652f8e | closed |
 | global routing overflow, met1 to met4 | 0 | 0 after 14 rounds with 25%, 15%, 0% and 5% held back (34 after 50 rounds with 5% of met3 held back) | `groute_20`, a5b64be | closed |
 | setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.002 ns and +2.691 ns; hold +0.439 ns and +0.101 ns | `groute_20`, a5b64be | setup short of its margin; hold closed |
-| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, 120 in `route_18`, DR43); the ECO rounds took them to 0 (six rounds in `signoff_route18`); with the current RTL, 246 nets after `route_22`'s route stage, and its ECO round 1 placed 616 diodes before the session ended | `groute_27`, ed3b406; `signoff_route18`, c652f8e; `route_22`, e5d6c96 | open at global routing; closed at sign-off |
+| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, 120 in `route_18`, DR43); the ECO rounds took them to 0 (six rounds in `signoff_route18`); with the current RTL, 246 nets after `route_22`'s route stage, and its ECO round 1 placed 616 diodes before the session ended | `groute_27`, ed3b406; `signoff_route18`, c652f8e; `route_22`, e5d6c96 | open at global routing; closed at sign-off for the earlier RTL; open for the current RTL |
 | detailed routing violations | 0 | 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes; 0 after each of its ECO rounds, and sign-off's routing check finds none; with the current RTL, 35 after `route_22`'s route stage, for the ECO stage | `route_18`, 6ba1a98; `signoff_route18`, c652f8e; `route_22`, e5d6c96 | closed at sign-off for the earlier RTL; open for the current RTL |
 | setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0; with the current RTL, setup -0.768 ns and hold +0.068 ns on the extraction of `route_22`'s routed database, before any ECO round | `signoff_route18`, c652f8e; `route_22`, e5d6c96 | open: capacitance, rule a; open for the current RTL: setup |
 | rule a after the route stage (clock trunks on met3 and met4 only) | 0 | 0 pieces with the trunks held during the route (256 in `route_18`); 0 trunks with a piece after ECO round 3 of `signoff_route19` | `route_19`, 5438ce7; `signoff_route19` round 3, 5301d69 | closed at the route and ECO round 3; open at sign-off until a whole run reaches it |
