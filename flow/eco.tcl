@@ -336,6 +336,47 @@ proc pull_macro_output_loads {block} {
   return $moved
 }
 
+# Name the cells to spread apart at the markers that a report lists: those whose outline comes within 2 um across
+# and 0.3 um up or down of a marker, clock tree cells, taps and diodes left out, and of those only the combinational
+# ones where the spot has any. The markers that route_22 left stood through strategies 35 to 38 at clip sizes up to 15
+# in the same spots, met1 and met2 shorts and spacing of about one via pad among abutting small cells with no free site
+# between them (runs/route22.rst), where no router setting frees a track.
+proc marker_cells {block report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read [open $report]]] {
+    lappend boxes [list [expr {round(($x0 - 2.0) * $dbu)}] [expr {round(($y0 - 0.3) * $dbu)}] \
+      [expr {round(($x1 + 2.0) * $dbu)}] [expr {round(($y1 + 0.3) * $dbu)}]]
+  }
+  set markers [regexp -all -line {^\s*violation type:} [read [open $report]]]
+  if {[llength $boxes] != $markers} {
+    error "eco: $report lists $markers markers and [llength $boxes] boxes"
+  }
+  set spots [lrepeat [llength $boxes] {}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"
+        || [regexp {clk|clkbuf|tapvpwrvgnd|diode|dlclkp|fill|decap} $master]} continue
+    set box [$inst getBBox]
+    set index 0
+    foreach spot $boxes {
+      lassign $spot x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lset spots $index [linsert [lindex $spots $index] end $inst]
+      }
+      incr index
+    }
+  }
+  set cells [dict create]
+  foreach spot $spots {
+    set logic [lmap inst $spot {expr {[regexp {__(s?df|dl|edf|sdf)} [[$inst getMaster] getName]] ? [continue] : $inst}}]
+    foreach inst [expr {[llength $logic] ? $logic : $spot}] {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
 # Name the pins of each signal net
 proc net_pins {block} {
   set pins [dict create]
@@ -396,6 +437,17 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   if {$round > $eco_rounds || ($setup >= 0 && $hold >= 0 && !$slew && !$cap && !$antennas && !$markers)} {
     puts $round_figures [format "%-6s %9.3f %9.3f %6d %6d %8d" $round $setup $hold $slew $cap $antennas]
     break
+  }
+
+  # Name the cells at the markers that the last ECO round's route left, with the nets of each routed anew, to be
+  # placed with a free site on each side.
+  set spread {}
+  if {$markers && [string match eco_drc_* [file tail $marker_report]]} {
+    set spread [marker_cells $block $marker_report]
+  }
+  set spread_names [dict create]
+  foreach inst $spread {
+    dict set spread_names [$inst getName] [$inst getLocation]
   }
 
   # Note each cell's master and place, and each net's pins, to find the changed nets after the repair.
@@ -464,13 +516,24 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $spread_names $name] && [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   set_padding
+  if {[llength $spread]} {
+    set_placement_padding -instances [lmap inst $spread {sta::find_instance [$inst getName]}] -left 1 -right 1
+  }
   detailed_placement
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name location} $spread_names {
+    set inst [$block findInst $name]
+    lassign $location x y
+    lassign [$inst getLocation] nx ny
+    puts [format "eco: round %d: spread %s (%s) by %.2f um, %.2f um" $round $name [[$inst getMaster] getName] \
+      [expr {($nx - $x) / double($dbu)}] [expr {($ny - $y) / double($dbu)}]]
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -555,7 +618,7 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   }
   close $later
   set diodes [llength [lmap inst [$block getInsts] {expr {[string match ANTENNA_* [$inst getName]] && ![dict exists $before [$inst getName]] ? $inst : [continue]}}]]
-  puts "eco: round $round ([expr {$antenna_round ? "antennas" : "timing"}]) changed $cells cells ($diodes diodes, $strengthened clock cells strengthened, $pulled SRAM output buffers moved) on [dict size $changed] nets"
+  puts "eco: round $round ([expr {$antenna_round ? "antennas" : "timing"}]) changed $cells cells ($diodes diodes, $strengthened clock cells strengthened, $pulled SRAM output buffers moved, [dict size $spread_names] cells at markers spread) on [dict size $changed] nets"
 
   # Route the changed nets, each pass in a session of its own (see the top of this script). The first pass routes
   # the changed trunks on the clock layers alone for three iterations, with the wires taken off the other changed
