@@ -401,6 +401,15 @@ proc net_pins {block} {
 set eco_rounds 6
 set eco_slew_margin 10
 set eco_setup_margin 0.05
+# the signal pass's sessions of the router, in the forms of flow/route.tcl
+set eco_route_sessions {
+  {plain 9}
+  {steps 10 16}
+  {steps 17 24}
+  {steps 25 32}
+  {steps 33 35 grow}
+  {steps 36 38 grow}
+}
 set db $build/6_route.odb
 regexp -line {^router_markers (\d+)} [read [open $reports/route_metrics.txt]] -> markers
 set marker_report $reports/route_drc.rpt
@@ -622,10 +631,9 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
 
   # Route the changed nets, each pass in a session of its own (see the top of this script). The first pass routes
   # the changed trunks on the clock layers alone for three iterations, with the wires taken off the other changed
-  # nets and their pins disconnected meanwhile; the second routes on every layer for the route stage's number of
-  # iterations. After 20 iterations, eco_17 left 16 and 46 router violations in its first two rounds, before the
-  # router's stubborn-tile iteration. With every changed net open in the first pass, 301 nets on met3 and met4 alone
-  # stood at 20,676 violations 40% into the router's first iteration.
+  # nets and their pins disconnected meanwhile; the signal pass routes on every layer in the sessions described below.
+  # With every changed net open in the first pass, 301 nets on met3 and met4 alone stood at 20,676 violations 40% into
+  # the router's first iteration (eco_17).
   global_route -end_incremental
   global_connect
   set pre $build/eco/round${round}_pre.odb
@@ -651,15 +659,64 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   set marker_file [expr {$markers && [file exists $marker_report] ? $marker_report : ""}]
   exec [info nameofexecutable] -python -no_splash -no_init -exit $root/flow/hold_trunks.py $route_in $held_db $held \
     >@ stdout 2>@ stderr
-  exec env ECO_ROUTE_MODE=signals ECO_ROUTE_IN=$held_db ECO_ROUTE_HELD=$held ECO_ROUTE_MARKERS=$marker_file \
-    ECO_ROUTE_OUT=$db ECO_ROUND=$round \
-    ECO_ROUTE_LATER=$build/eco/round${round}_later.txt [info nameofexecutable] -no_init -exit -threads $threads \
+  # The signal pass runs in sessions of the router, as the route stage does (flow/route.tcl): the first runs the
+  # router's iterations 0 to 9 on the held database, and each later one goes on down the router's strategy list in
+  # single-step mode from that session's database, until one leaves no marker or the list is spent; a last session
+  # gives the held trunks back. A plain pass of 30 iterations in one session went from 11,486 violations after
+  # iteration 0 to 1,865 after iteration 7 in round 1 of route_22's ECO stage, each iteration 7 to 10 minutes on 12
+  # threads, and a stop lost the whole round. Each session's database is kept as eco/roundR_chunkN.odb with a key
+  # that names the content hash of the held database, or the key of the session before, the session's form and the
+  # thread count; a round run again from the same inputs takes up the sessions whose keys match.
+  set chunk_in $held_db
+  set key "round $round held [lindex [exec sha256sum $held_db] 0] layers $signal_layers seed $route_seed"
+  set chunk 0
+  set chunk_report ""
+  foreach form $eco_route_sessions {
+    incr chunk
+    set key "after [lindex [exec sha256sum << $key] 0] threads $threads form $form"
+    set chunk_out $build/eco/round${round}_chunk$chunk.odb
+    set chunk_report $reports/eco_drc_${round}_$chunk.rpt
+    if {[file exists $chunk_out] && [file exists $chunk_report] && [file exists $chunk_out.key]
+        && [string trim [read [open $chunk_out.key]]] eq $key} {
+      puts "eco: round $round: route session $chunk ($form) taken from an earlier run of the same inputs"
+    } else {
+      file delete $chunk_out $chunk_out.key $chunk_out.growth $chunk_report
+      set session_start [clock seconds]
+      if {[lindex $form 0] eq "plain"} {
+        exec env ECO_ROUTE_MODE=signals ECO_ROUTE_IN=$chunk_in ECO_ROUTE_HELD=$held ECO_ROUTE_MARKERS=$marker_file \
+          ECO_ROUTE_OUT=$chunk_out ECO_ROUND=$round ECO_ROUTE_REPORT=$chunk_report \
+          ECO_ROUTE_ITERATIONS=[lindex $form 1] ECO_ROUTE_LATER=$build/eco/round${round}_later.txt \
+          [info nameofexecutable] -no_init -exit -threads $threads $root/flow/eco_route.tcl >@ stdout 2>@ stderr
+      } else {
+        set growth [expr {[file exists $chunk_in.growth] ? [string trim [read [open $chunk_in.growth]]] : 0}]
+        exec env ROUTE_PART=chunk ROUTE_FORM=$form ROUTE_GROWTH=$growth ROUTE_IN=$chunk_in ROUTE_OUT=$chunk_out \
+          ROUTE_REPORT=$chunk_report [info nameofexecutable] -no_init -exit -threads $threads $root/flow/route.tcl \
+          >@ stdout 2>@ stderr
+      }
+      if {![file exists $chunk_out] || ![file exists $chunk_report]} {
+        error "eco: round $round: route session $chunk ($form) wrote no database or no marker report"
+      }
+      set key_channel [open $chunk_out.key w]
+      puts $key_channel $key
+      close $key_channel
+      puts "eco: round $round: route session $chunk ($form) took [expr {([clock seconds] - $session_start) / 60}] minutes"
+    }
+    set markers [regexp -all -line {^\s*violation type:} [read [open $chunk_report]]]
+    puts "eco: round $round: route session $chunk left $markers router markers"
+    set chunk_in $chunk_out
+    if {$markers == 0} break
+  }
+  file copy -force $chunk_report $reports/eco_drc_$round.rpt
+  exec env ECO_ROUTE_MODE=release ECO_ROUTE_IN=$chunk_in ECO_ROUTE_HELD=$held ECO_ROUTE_MARKERS=$marker_file \
+    ECO_ROUTE_OUT=$db ECO_ROUND=$round [info nameofexecutable] -no_init -exit -threads $threads \
     $root/flow/eco_route.tcl >@ stdout 2>@ stderr
+  if {![file exists $db]} {
+    error "eco: round $round: the release session wrote no [file tail $db]"
+  }
   file delete $pre $trunks_db $held_db $held $held.guides $held.free $held.free.guides $held.rest $held.rest.guides \
     $build/eco/round${round}_later.txt
-  set markers 0
-  if {[file exists $reports/eco_drc_$round.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]
+  foreach file [glob -nocomplain $build/eco/round${round}_chunk*] {
+    file delete $file
   }
   puts $round_figures [format "%-6s %9.3f %9.3f %6d %6d %8d %8d %7d %7d %8d %7.1f" $round $setup $hold $slew $cap $antennas \
     $diodes $cells [dict size $changed] $markers [expr {([clock seconds] - $start) / 60.0}]]

@@ -1,8 +1,11 @@
-# Detailed routing of one ECO round, in a session of its own: ECO_ROUTE_MODE=trunks routes the changed clock trunks
-# on the clock layers alone for three iterations, with the other changed nets, which ECO_ROUTE_LATER lists, taken off
-# and hidden; ECO_ROUTE_MODE=signals routes on every layer, with the clock trunks held as special wiring, and gives
-# them back from the table ECO_ROUTE_HELD (flow/hold_trunks.py), those that ECO_ROUTE_MARKERS names before the route. ECO_ROUTE_IN and ECO_ROUTE_OUT name the databases,
-# ECO_ROUND the round.
+# Detailed routing of one ECO round, each pass in a session of its own: ECO_ROUTE_MODE=trunks routes the changed clock
+# trunks on the clock layers alone for three iterations, with the other changed nets, which ECO_ROUTE_LATER lists,
+# taken off and hidden; ECO_ROUTE_MODE=signals routes on every layer for the router's iterations 0 to
+# ECO_ROUTE_ITERATIONS, with the clock trunks held as special wiring, those in the table ECO_ROUTE_HELD
+# (flow/hold_trunks.py) that ECO_ROUTE_MARKERS names given back before the route, and writes its database with the
+# other trunks still held; later sessions of the router go on from that database (flow/route.tcl, ROUTE_PART=chunk),
+# and ECO_ROUTE_MODE=release gives the held trunks back at the end. ECO_ROUTE_IN and ECO_ROUTE_OUT name the
+# databases, ECO_ROUND the round.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] layout_settings.tcl]
@@ -61,6 +64,49 @@ proc take_off_later_wires {} {
   puts "eco: round $::round: wires taken off $taken changed nets"
 }
 
+# Split the table of held trunks ECO_ROUTE_HELD into those that a marker of the last route names (ECO_ROUTE_MARKERS,
+# empty where that route left none), written to <table>.free, and the others, written to <table>.rest, each with its
+# guides. Return the two counts.
+proc split_held {round} {
+  set named {}
+  if {$::env(ECO_ROUTE_MARKERS) ne ""} {
+    set text [read [open $::env(ECO_ROUTE_MARKERS)]]
+    set sources [regexp -all -inline -line {^\s*srcs:.*$} $text]
+    if {[llength $sources] != [regexp -all -line {^\s*violation type:} $text]} {
+      error "eco: round $round: $::env(ECO_ROUTE_MARKERS) does not give one source line for each marker"
+    }
+    foreach line $sources {
+      foreach item [lrange [split [string trim $line]] 1 end] {
+        # The report names a net as the database does, bus brackets escaped.
+        if {[string match net:* $item]} {
+          dict set named [string range $item 4 end] 1
+        }
+      }
+    }
+  }
+  set held $::env(ECO_ROUTE_HELD)
+  foreach part {free rest} {
+    set table($part) [open $held.$part w]
+    set guides($part) [open $held.$part.guides w]
+  }
+  set count(free) 0
+  set count(rest) 0
+  foreach line [split [string trim [read [open $held]]] "\n"] {
+    set part [expr {[dict exists $named [lindex $line 0]] ? "free" : "rest"}]
+    puts $table($part) $line
+    incr count($part)
+  }
+  foreach line [split [string trim [read [open $held.guides]]] "\n"] {
+    if {$line eq ""} continue
+    puts $guides([expr {[dict exists $named [lindex $line 0]] ? "free" : "rest"}]) $line
+  }
+  foreach part {free rest} {
+    close $table($part)
+    close $guides($part)
+  }
+  return [list $count(free) $count(rest)]
+}
+
 if {$mode eq "trunks"} {
   # Route the changed clock trunks, and any net that repair created, on the clock layers alone for the router's
   # iterations 0 to 2 (-droute_end_iter 2), which leave routed nets as they stand. The other changed nets lose their
@@ -104,56 +150,23 @@ if {$mode eq "trunks"} {
     $net setDoNotTouch $kept
   }
 } elseif {$mode eq "signals"} {
-  # Give back before the route the held trunks that a marker of the last route names (ECO_ROUTE_MARKERS, empty where
-  # that route left none), so that the router can move them to mend it, and the others after it.
-  set named {}
-  if {$::env(ECO_ROUTE_MARKERS) ne ""} {
-    set text [read [open $::env(ECO_ROUTE_MARKERS)]]
-    set sources [regexp -all -inline -line {^\s*srcs:.*$} $text]
-    if {[llength $sources] != [regexp -all -line {^\s*violation type:} $text]} {
-      error "eco: round $round: $::env(ECO_ROUTE_MARKERS) does not give one source line for each marker"
-    }
-    foreach line $sources {
-      foreach item [lrange [split [string trim $line]] 1 end] {
-        # The report names a net as the database does, bus brackets escaped.
-        if {[string match net:* $item]} {
-          dict set named [string range $item 4 end] 1
-        }
-      }
-    }
+  # Give back before the route the held trunks that a marker of the last route names, so that the router can move
+  # them to mend it; the others stand held until the release.
+  lassign [split_held $round] free rest
+  if {$free} {
+    release_trunks $block $::env(ECO_ROUTE_HELD).free
   }
-  set held $::env(ECO_ROUTE_HELD)
-  foreach part {free rest} {
-    set table($part) [open $held.$part w]
-    set guides($part) [open $held.$part.guides w]
-  }
-  set count(free) 0
-  set count(rest) 0
-  foreach line [split [string trim [read [open $held]]] "\n"] {
-    set part [expr {[dict exists $named [lindex $line 0]] ? "free" : "rest"}]
-    puts $table($part) $line
-    incr count($part)
-  }
-  foreach line [split [string trim [read [open $held.guides]]] "\n"] {
-    if {$line eq ""} continue
-    puts $guides([expr {[dict exists $named [lindex $line 0]] ? "free" : "rest"}]) $line
-  }
-  foreach part {free rest} {
-    close $table($part)
-    close $guides($part)
-  }
-  if {$count(free)} {
-    release_trunks $block $held.free
-  }
-  puts "eco: round $round: $count(free) clock trunks that markers name given back before the route"
+  puts "eco: round $round: $free clock trunks that markers name given back before the route"
   take_off_later_wires
   set_routing_layers -signal $signal_layers
-  route_with_retry $reports/eco_drc_$round.rpt $route_iterations
-  if {$count(rest)} {
-    release_trunks $block $held.rest
+  route_with_retry $::env(ECO_ROUTE_REPORT) $::env(ECO_ROUTE_ITERATIONS)
+} elseif {$mode eq "release"} {
+  lassign [split_held $round] free rest
+  if {$rest} {
+    release_trunks $block $::env(ECO_ROUTE_HELD).rest
   }
-  puts "eco: round $round: $count(rest) clock trunks released after the route"
+  puts "eco: round $round: $rest clock trunks released after the route"
 } else {
-  error "eco: ECO_ROUTE_MODE is '$mode', not trunks or signals"
+  error "eco: ECO_ROUTE_MODE is '$mode', not trunks, signals or release"
 }
 write_db $::env(ECO_ROUTE_OUT)

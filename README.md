@@ -183,11 +183,18 @@ rebuild, and a copy made by every `make views` would always match.
   session gives. The route therefore runs in sessions of the router of their own, and a
   stopped run takes up the last whole one (`runs/route21.rst`); the ECO stage is taken
   up after its last whole round with `ECO_RESUME=N`. In `route_22` the route's sessions
-  after the first took about 5.3 hours on 12 threads (`runs/route22.rst`).
+  after the first took about 5.3 hours on 12 threads (`runs/route22.rst`). An ECO round's
+  signal pass now runs in sessions of the router too, kept under `eco/` with keys of the
+  same kind, so that a round run again from the same inputs takes up the sessions already
+  done: the router's iterations 0 to 9 first, then its strategies 10 to 38 as in the
+  route stage.
 - Route markers. `route_22`'s route stage left 35 router markers in about ten spots
   among abutting small cells, which neither the router's later strategies nor a clip
-  size up to 15 changed. The ECO stage's first round routes their nets anew; if that
-  leaves them, the cells there must be spread apart, which no stage does yet. The ECO
+  size up to 15 changed. The ECO stage's first round routes their nets anew. From round 2
+  on, a round places the cells within 2 um of each marker that the last round's route
+  left with a free site on each side, every other cell locked, and routes their nets
+  anew; on `6_route.odb` with the route's markers that moved 11 of 22 cells at 13 spots,
+  by up to 13.3 um, and no round has yet run it. The ECO
   stage began with setup -0.768 ns on the routed database's extraction (+0.002 ns at
   ss after global routing), for its timing rounds to repair.
 - The current RTL has no layout through the ECO stage yet. Its reset change, the SDC views written from
