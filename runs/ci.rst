@@ -182,3 +182,7 @@ copy at a ring reset.
 Run ci_e5d6c96 ran on 3 threads beside ``route_22``'s route release and ECO stage (12
 threads) and passed in 42 minutes 17 seconds. The commits after it change only run
 records, the README and ``signoff/pending``.
+
+Run ci_d6e88b6 ran on 3 threads beside round 1 of ``route_22``'s ECO stage (12 threads)
+and passed in 36 minutes 9 seconds. It is the first CI run with the ECO rounds that
+spread the cells at markers, which CI does not reach.

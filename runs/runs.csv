@@ -226,3 +226,4 @@ ci_a2277ed,CI on a clean checkout (pass; 3 threads; beside route_21's route sess
 ci_39c8998,CI on a clean checkout (pass; 3 threads; beside route_22's route sessions; 36 min 1 s),,,,,,,,,39c8998,ci.rst
 route_22,route of route_22 in sessions (plain sessions 1-2 from route_21: 1810 markers; single-step sessions 3-5 strategies 10-32: 39; sessions 6-7 strategies 34-38 with clip growth: 35; 246 antenna nets),,,,,35,,,,e5d6c96,route22.rst
 ci_e5d6c96,CI on a clean checkout (pass; 3 threads; beside route_22's ECO stage; 42 min 17 s),,,,,,,,,e5d6c96,ci.rst
+ci_d6e88b6,CI on a clean checkout (pass; 3 threads; beside route_22's ECO round 1; 36 min 9 s),,,,,,,,,d6e88b6,ci.rst
