@@ -402,11 +402,16 @@ set eco_rounds 6
 set eco_slew_margin 10
 set eco_setup_margin 0.05
 # the signal pass's sessions of the router, in the forms of flow/route.tcl
+# Round 1 of route_22's ECO stage took 5 to 14 minutes for each of the router's iterations 0 to 8, 33 for iteration 9
+# and 13 to 20 for each of iterations 10 to 13 on 12 threads, so the sessions are short and a stop loses less.
 set eco_route_sessions {
-  {plain 9}
-  {steps 10 16}
-  {steps 17 24}
-  {steps 25 32}
+  {plain 8}
+  {steps 10 12}
+  {steps 13 16}
+  {steps 17 20}
+  {steps 21 24}
+  {steps 25 28}
+  {steps 29 32}
   {steps 33 35 grow}
   {steps 36 38 grow}
 }
@@ -660,7 +665,7 @@ for {set round $first_round} {$round <= $eco_rounds + 1} {incr round} {
   exec [info nameofexecutable] -python -no_splash -no_init -exit $root/flow/hold_trunks.py $route_in $held_db $held \
     >@ stdout 2>@ stderr
   # The signal pass runs in sessions of the router, as the route stage does (flow/route.tcl): the first runs the
-  # router's iterations 0 to 9 on the held database, and each later one goes on down the router's strategy list in
+  # router's iterations 0 to 8 on the held database, and each later one goes on down the router's strategy list in
   # single-step mode from that session's database, until one leaves no marker or the list is spent; a last session
   # gives the held trunks back. A plain pass of 30 iterations in one session went from 11,486 violations after
   # iteration 0 to 1,865 after iteration 7 in round 1 of route_22's ECO stage, each iteration 7 to 10 minutes on 12

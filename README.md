@@ -186,8 +186,8 @@ rebuild, and a copy made by every `make views` would always match.
   after the first took about 5.3 hours on 12 threads (`runs/route22.rst`). An ECO round's
   signal pass now runs in sessions of the router too, kept under `eco/` with keys of the
   same kind, so that a round run again from the same inputs takes up the sessions already
-  done: the router's iterations 0 to 9 first, then its strategies 10 to 38 as in the
-  route stage.
+  done: the router's iterations 0 to 8 first, then its strategies 10 to 38 as in the
+  route stage, three or four a session.
 - Route markers. `route_22`'s route stage left 35 router markers in about ten spots
   among abutting small cells, which neither the router's later strategies nor a clip
   size up to 15 changed. The ECO stage's first round routes their nets anew. From round 2
