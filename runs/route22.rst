@@ -131,8 +131,37 @@ The ECO stage extracted ``6_route.odb`` and began round 1 with setup -0.768 ns a
 pins and 246 antenna nets. Global routing had left setup +0.002 ns at ss. Round 1 is
 an antenna round: it placed 616 diodes on 466 nets and took the wires off the 30 nets
 that the route's markers name. Its trunk pass routed 15 clock trunks on met3 and met4
-(893 and then 908 violations after its iterations 1 and 2). Its signal pass then stood
-at 11,486; 5,386; 4,928 and 3,197 violations after iterations 0 to 3, at 11:43 UTC.
-The session's end stops the round before it writes ``eco/round1.odb``, so the next run
-starts the ECO stage again from ``6_route.odb``. Whether the marker nets' new routes
-mend the 35 spots is not known.
+(893 and then 908 violations after its iterations 1 and 2).
+
+Five endpoints stood below the timing rounds' setup margin of 0.05 ns on that
+extraction, all in ``u_sad_array``: ``group_sum[68]`` (-0.768 ns) and ``group_sum[66]``
+(-0.410 ns) from ``difference[200]``, and ``sub_sum[10]``, ``[9]`` and ``[11]`` (-0.160,
+-0.118 and -0.067 ns) from ``group_sum[20]`` (OpenSTA on ``6_route.odb`` with round 1's
+extraction, 2 threads). The worst path is 12.04 ns of logic, with ``nor2_1`` and
+``nand2_1`` cells at input slews up to 0.66 ns, and its capture register is clocked
+0.57 ns before its launch register (0.18 ns of that given back by pessimism removal).
+
+Signal pass in one session (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first runs of round 1 (at e5d6c96 on 2026-12-25 from 10:55 UTC, and at 120929a from 12:20 UTC
+in this one) routed the signal pass as one plain ``detailed_route`` of 30 iterations. Both
+read the same figures. The violations after iterations 0 to 13 were 11,486; 5,386; 4,928;
+3,197; 2,645; 2,362; 2,051; 1,865; 1,592; 1,543; 1,032; 804; 601 and 596. The iterations
+took 5, 3, 3, 10, 9, 7, 7, 8, 14, 33, 20, 19, 15 and 13 minutes on 12 threads, with the
+load average near 5, since a few regions held each iteration up. Of the 11,486
+violations after iteration 0, 937 lay in the 100 um square at (1,200, 800) um and 916
+in the one at (1,100, 800) um. Most of the rest lay along the logic between the SRAM rows,
+from y = 700 to 1,000 um. After iteration 5, 1,128 of the 2,362 were met1 shorts and 516
+met2 shorts.
+
+At that pace the pass would not have reached its iteration 30 before the session's end,
+and a stopped session keeps nothing, so it was stopped at 15:31 UTC during iteration 14.
+From c837a60 the signal pass runs in sessions of the router that are kept with keys, as
+the route stage's are, and from 50d9aca those sessions are short: iterations 0 to 8, then
+three or four strategies each. Round 1's held database came out byte for byte the same in
+the runs at 12:35 and 15:46 UTC, so a later run of the round takes up the sessions kept.
+The trial of that scheme on a copy of the held database (4 threads, forms ``plain 0`` and
+``steps 10 10``) read 11,486 markers after the plain session. The seed step left 8,786,
+and strategy 10 left 5,274 in 39 minutes. Run again, the trial took both sessions from
+their keys.
