@@ -144,9 +144,9 @@ extraction, 2 threads). The worst path is 12.04 ns of logic, with ``nor2_1`` and
 Signal pass in one session (stopped)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first runs of round 1 (at e5d6c96 on 2026-12-25 from 10:55 UTC, and at 120929a from 12:20 UTC
-in this one) routed the signal pass as one plain ``detailed_route`` of 30 iterations. Both
-read the same figures. The violations after iterations 0 to 13 were 11,486; 5,386; 4,928;
+The first two runs of round 1, at e5d6c96 from 10:55 UTC and at 120929a from 12:20 UTC on
+2026-12-25, routed the signal pass as one plain ``detailed_route`` of 30 iterations. The
+first was stopped after iteration 3 with the same figures as the second. The violations after iterations 0 to 13 were 11,486; 5,386; 4,928;
 3,197; 2,645; 2,362; 2,051; 1,865; 1,592; 1,543; 1,032; 804; 601 and 596. The iterations
 took 5, 3, 3, 10, 9, 7, 7, 8, 14, 33, 20, 19, 15 and 13 minutes on 12 threads, with the
 load average near 5, since a few regions held each iteration up. Of the 11,486
