@@ -65,8 +65,12 @@ took the markers to 39 after strategy 32; from strategy 33 on they leave out the
 rip-up of every region and grow the clip size (daa41fb), and 35 markers stood in the
 same spots among abutting small cells through strategies 35 to 38, so the list ends
 there (e5d6c96). `6_route.odb` holds 35 router markers and 246 nets with antenna
-violations, for the ECO stage, which was running when the session ended. No layout of
-the current RTL has reached sign-off.
+violations, for the ECO stage. Its round 1 placed 616 diodes; its signal pass, one
+`detailed_route` of 30 iterations, stood at 596 violations after iteration 13 and 2.9
+hours and was stopped, since a stopped session keeps nothing. The signal pass now runs in
+short sessions of the router that are kept with keys (c837a60, 50d9aca), and round 1 was
+running again in that form when the session ended. No layout of the current RTL has
+reached sign-off.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
 
