@@ -186,3 +186,7 @@ records, the README and ``signoff/pending``.
 Run ci_d6e88b6 ran on 3 threads beside round 1 of ``route_22``'s ECO stage (12 threads)
 and passed in 36 minutes 9 seconds. It is the first CI run with the ECO rounds that
 spread the cells at markers, which CI does not reach.
+
+Run ci_418f70a ran on 3 threads beside round 1 of ``route_22``'s ECO stage in kept router
+sessions (12 threads) and passed in 42 minutes 3 seconds. The commits after it change
+only run records and the README.

@@ -165,3 +165,35 @@ The trial of that scheme on a copy of the held database (4 threads, forms ``plai
 ``steps 10 10``) read 11,486 markers after the plain session. The seed step left 8,786,
 and strategy 10 left 5,274 in 39 minutes. Run again, the trial took both sessions from
 their keys.
+
+Signal pass in kept sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_THREADS=12 SIGNOFF_THREADS=12`` at 50d9aca ran round 1 again from
+15:32 UTC, with the signal pass in kept sessions of the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - form
+     - markers after it
+     - minutes
+   * - 1
+     - iterations 0 to 8
+     - 1,592 (as after iteration 8 of the one-session pass)
+     - 63
+   * - 2
+     - seed step (1,594), strategies 10, 11 and 12 (1,204, 1,027, 905), 10, 7 and 7
+       minutes each
+     - 905
+     - 30
+   * - 3
+     - seed step (912), strategies 13 to 16 (781, 662, 574, 551), 6 to 7 minutes each
+     - 551
+     - 28
+
+Session 4 (strategies 17 to 20, the first of them a rip-up of every region) was running
+at 17:52 UTC, when the run was left to the session's end. Sessions 1 to 3 are kept as
+``eco/round1_chunk1.odb`` to ``round1_chunk3.odb`` with their keys, so a run of the same
+inputs at 12 threads takes round 1 up at session 4.

@@ -68,8 +68,9 @@ there (e5d6c96). `6_route.odb` holds 35 router markers and 246 nets with antenna
 violations, for the ECO stage. Its round 1 placed 616 diodes; its signal pass, one
 `detailed_route` of 30 iterations, stood at 596 violations after iteration 13 and 2.9
 hours and was stopped, since a stopped session keeps nothing. The signal pass now runs in
-short sessions of the router that are kept with keys (c837a60, 50d9aca), and round 1 was
-running again in that form when the session ended. No layout of the current RTL has
+short sessions of the router that are kept with keys (c837a60, 50d9aca). Run again in that
+form, round 1's first three sessions left 1,592, 905 and 551 markers in 121 minutes and
+are kept; its fourth was running when the session ended. No layout of the current RTL has
 reached sign-off.
 The block is **not signed off**, and `signoff/pending` lists each open check with its
 figure. The table gives each target with the latest figure and the run that made it.
@@ -205,6 +206,6 @@ rebuild, and a copy made by every `make views` would always match.
   the final database and their check, and the four-state check on the final netlist wait
   for a whole run to reach the ECO stage and sign-off, and the IR drop with the supplies
   fed at the strap ends has been measured only on the trunk stage's database.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`). On the machine of `route_20` it took 41 min 59 s and 47 min 27 s on 3 threads beside the route stage (`ci_a55abb4`, `ci_6dbc5b2`), 45 min 39 s and 39 min 45 s beside `route_21`'s route sessions (`ci_53b8114`, `ci_a2277ed`), and 36 min 1 s, 42 min 17 s and 36 min 9 s beside `route_22`'s route and ECO stage (`ci_39c8998`, `ci_e5d6c96`, `ci_d6e88b6`).
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`). On the machine of `route_20` it took 41 min 59 s and 47 min 27 s on 3 threads beside the route stage (`ci_a55abb4`, `ci_6dbc5b2`), 45 min 39 s and 39 min 45 s beside `route_21`'s route sessions (`ci_53b8114`, `ci_a2277ed`), and 36 min 1 s, 42 min 17 s, 36 min 9 s and 42 min 3 s beside `route_22`'s route and ECO stage (`ci_39c8998`, `ci_e5d6c96`, `ci_d6e88b6`, `ci_418f70a`).
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
