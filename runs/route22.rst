@@ -197,3 +197,8 @@ Session 4 (strategies 17 to 20, the first of them a rip-up of every region) was 
 at 17:52 UTC, when the run was left to the session's end. Sessions 1 to 3 are kept as
 ``eco/round1_chunk1.odb`` to ``round1_chunk3.odb`` with their keys, so a run of the same
 inputs at 12 threads takes round 1 up at session 4.
+
+``runs/route22_eco1.png`` shows round 1's session 3 database (551 markers, the clock
+trunks still held), drawn by ``python3 scripts/layout_picture.py
+build/ifrane_bve/eco/round1_chunk3.odb build/ifrane_bve/rules/rules.json
+runs/route22_eco1.png``.
