@@ -192,13 +192,57 @@ Signal pass in kept sessions
      - seed step (912), strategies 13 to 16 (781, 662, 574, 551), 6 to 7 minutes each
      - 551
      - 28
+   * - 4
+     - seed step (551), strategies 17 to 20 (1,337, 580, 386, 265); strategy 17, a
+       rip-up of every region, took 32 minutes, the others 5 to 6 each
+     - 265
+     - 53
+   * - 5
+     - seed step (265), strategies 21 to 24 (249, 196, 196, 178), 3 to 9 minutes each
+     - 178
+     - 24
+   * - 6
+     - seed step (178), strategies 25 to 28 (450, 155, 146, 115); strategy 25, a rip-up
+       of every region at clip size 5, took 14 minutes
+     - 115
+     - 29
+   * - 7
+     - seed step (115), strategies 29 to 32 (115, 113, 100, 87), 2 to 6 minutes each
+     - 87
+     - 19
+   * - 8
+     - seed step (87), strategy 33 left out (rip-up of every region), 34 at clip size 7
+       (87), 35 at clip size 9 (32, 23 minutes)
+     - 32
+     - 30
+   * - 9
+     - seed step (32), strategies 36 to 38 at clip sizes 9, 11 and 13 (30, 30, 30)
+     - 30
+     - 8
 
-Session 4 (strategies 17 to 20, the first of them a rip-up of every region) was running
-at 17:52 UTC, when the run was left to the session's end. Sessions 1 to 3 are kept as
-``eco/round1_chunk1.odb`` to ``round1_chunk3.odb`` with their keys, so a run of the same
-inputs at 12 threads takes round 1 up at session 4.
+Sessions 1 to 3 were taken from the run at 50d9aca by their keys (the held database came
+out with the same content hash), and sessions 4 to 9 ran from about 19:03 to 21:47 UTC in
+``make signoff NUM_THREADS=12 SIGNOFF_THREADS=12`` at 423c8ef. The release session then
+gave back 336 held clock trunks and wrote ``eco/round1.odb``. Round 1 in all:
 
-``runs/route22_eco1.png`` shows round 1's session 3 database (551 markers, the clock
-trunks still held), drawn by ``python3 scripts/layout_picture.py
-build/ifrane_bve/eco/round1_chunk3.odb build/ifrane_bve/rules/rules.json
-runs/route22_eco1.png``.
+.. code-block:: text
+
+   round   setup_ns   hold_ns   slew    cap antennas   diodes   cells changed  markers minutes
+   1         -0.768     0.068      4      0      246      616     616     466       30   179.2
+
+(``reports/eco_rounds.txt``; the minutes count this run's part only, since sessions 1 to 3
+were taken from the earlier run.) The markers lie as the route stage's did, in the logic
+between the SRAM rows: 114 of session 6's 115 were at x = 1,120 to 1,260 um and
+y = 800 to 920 um (81 shorts and 34 spacing faults; 91 on met1, 22 on met2, 2 on met3),
+and 29 of the 30 left after session 9 are there too (25 shorts and 5 spacing faults; 23
+on met1, 6 on met2, 1 on met3).
+
+Round 2 starts on round 1's database with setup -0.771 ns, hold 0.050 ns, 20 pins over
+the slew limit (the worst 1.08 ns against 0.75 ns, on the net that ``place19847`` drives,
+a diode among its loads) and 67 antenna nets. It is an antenna round: 185 diodes, and the
+21 cells that lie within 2 um of round 1's markers padded by a site on each side and
+placed again (10 moved, by 0.46 to 5.06 um along their rows), on 178 nets.
+
+``runs/route22_eco1.png`` shows round 1's database (30 markers, the trunks given back),
+drawn by ``python3 scripts/layout_picture.py build/ifrane_bve/eco/round1.odb
+build/ifrane_bve/rules/rules.json runs/route22_eco1.png``.

@@ -228,4 +228,4 @@ route_22,route of route_22 in sessions (plain sessions 1-2 from route_21: 1810 m
 ci_e5d6c96,CI on a clean checkout (pass; 3 threads; beside route_22's ECO stage; 42 min 17 s),,,,,,,,,e5d6c96,ci.rst
 ci_d6e88b6,CI on a clean checkout (pass; 3 threads; beside route_22's ECO round 1; 36 min 9 s),,,,,,,,,d6e88b6,ci.rst
 ci_418f70a,CI on a clean checkout (pass; 3 threads; beside route_22's ECO round 1 in kept sessions; 42 min 3 s),,,,,,,,,418f70a,ci.rst
-route_22_eco1,ECO round 1 of route_22 (616 diodes; signal pass in kept router sessions: 1592 after iterations 0-8; 905 after strategies 10-12; 551 after 13-16; running),,,,,551,,,,50d9aca,route22.rst
+route_22_eco1,ECO round 1 of route_22 (616 diodes; signal pass in nine kept router sessions: 1592 after iterations 0-8; then 905; 551; 265; 178; 115; 87; 32; 30; 67 antenna nets and 20 slew pins left),-0.771,-1.71,0.050,,30,,,,423c8ef,route22.rst
