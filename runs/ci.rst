@@ -190,3 +190,8 @@ spread the cells at markers, which CI does not reach.
 Run ci_418f70a ran on 3 threads beside round 1 of ``route_22``'s ECO stage in kept router
 sessions (12 threads) and passed in 42 minutes 3 seconds. The commits after it change
 only run records and the README.
+
+Run ci_3a602e4 ran on 3 threads beside round 2 of ``route_22``'s ECO stage in kept router
+sessions (12 threads) and passed in 31 minutes 12 seconds. The flow, RTL and tests are
+those of ci_418f70a; the commits between change only run records, the README and
+``signoff/pending``.

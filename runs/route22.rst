@@ -246,3 +246,34 @@ placed again (10 moved, by 0.46 to 5.06 um along their rows), on 178 nets.
 ``runs/route22_eco1.png`` shows round 1's database (30 markers, the trunks given back),
 drawn by ``python3 scripts/layout_picture.py build/ifrane_bve/eco/round1.odb
 build/ifrane_bve/rules/rules.json runs/route22_eco1.png``.
+
+ECO round 2
+~~~~~~~~~~~
+
+The same run went on into round 2 at 21:48 UTC. Its signal pass, in kept sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - form
+     - markers after it
+     - minutes
+   * - 1
+     - iterations 0 to 8 (6,307, 4,432, 4,015, 2,076, 1,622, 1,443, 1,209, 1,135,
+       1,124)
+     - 1,124
+     - 44
+   * - 2
+     - seed step (1,125), strategies 10, 11 and 12 (812, 445, 412)
+     - 412
+     - 15
+   * - 3
+     - seed step (412), strategies 13 to 16 (378, 288, 278, 271)
+     - 271
+     - 16
+
+Of session 3's 271 markers, 196 lie in round 1's spot (x = 1,100 to 1,280 um,
+y = 780 to 940 um), 73 at x = 500 to 550 um, y = 850 to 950 um, and 2 elsewhere (191
+shorts, 79 spacing faults, 1 cut spacing fault; 176 on met1, 92 on met2, 2 on met3, 1 on
+mcon).

@@ -207,6 +207,6 @@ rebuild, and a copy made by every `make views` would always match.
   the final database and their check, and the four-state check on the final netlist wait
   for a whole run to reach the ECO stage and sign-off, and the IR drop with the supplies
   fed at the strap ends has been measured only on the trunk stage's database.
-- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`). On the machine of `route_20` it took 41 min 59 s and 47 min 27 s on 3 threads beside the route stage (`ci_a55abb4`, `ci_6dbc5b2`), 45 min 39 s and 39 min 45 s beside `route_21`'s route sessions (`ci_53b8114`, `ci_a2277ed`), and 36 min 1 s, 42 min 17 s, 36 min 9 s and 42 min 3 s beside `route_22`'s route and ECO stage (`ci_39c8998`, `ci_e5d6c96`, `ci_d6e88b6`, `ci_418f70a`).
+- `.ci/run` took 12 to 20 minutes in this work on the earlier machine, and 29 min 52 s on 8 threads (`ci_bd2df6d`) 32 min 49 s on 5 threads (`ci_545b91d`) and 36 min 19 s and 36 min 0 s on 3 threads beside a route or the ECO stage (`ci_17e15c1`, `ci_108f397`) on the machine of `route_15` to `route_17`, over its 20-minute aim. On the machine of `route_18` it took 18 min 17 s on 3 threads beside the ECO stage (`ci_a35df59`), 20 min 47 s beside a route stage (`ci_b438b2b`), 17 min 54 s and 16 min 25 s beside ECO stages (`ci_5eda6df`, `ci_72462e0`). On the machine of `route_20` it took 41 min 59 s and 47 min 27 s on 3 threads beside the route stage (`ci_a55abb4`, `ci_6dbc5b2`), 45 min 39 s and 39 min 45 s beside `route_21`'s route sessions (`ci_53b8114`, `ci_a2277ed`), and 36 min 1 s, 42 min 17 s, 36 min 9 s, 42 min 3 s and 31 min 12 s beside `route_22`'s route and ECO stage (`ci_39c8998`, `ci_e5d6c96`, `ci_d6e88b6`, `ci_418f70a`, `ci_3a602e4`).
 - The third surviving mutant (`doc/verification.rst`) rests on a probe, not a proof,
   and is listed as a weakness of the bench.
