@@ -272,8 +272,23 @@ The same run went on into round 2 at 21:48 UTC. Its signal pass, in kept session
      - seed step (412), strategies 13 to 16 (378, 288, 278, 271)
      - 271
      - 16
+   * - 4
+     - seed step (271), strategies 17 to 20 (696, 336, 264, 195); strategy 17, a
+       rip-up of every region, took 25 minutes
+     - 195
+     - 38
+   * - 5
+     - seed step (195), strategies 21 to 24 (141, 120, 120, 89)
+     - 89
+     - 14
 
 Of session 3's 271 markers, 196 lie in round 1's spot (x = 1,100 to 1,280 um,
 y = 780 to 940 um), 73 at x = 500 to 550 um, y = 850 to 950 um, and 2 elsewhere (191
 shorts, 79 spacing faults, 1 cut spacing fault; 176 on met1, 92 on met2, 2 on met3, 1 on
 mcon).
+
+Session 6 (strategies 25 to 28) had begun at 00:16 UTC when the run was left to the
+session's end. Round 2's held database and sessions 1 to 5 are kept under ``eco/`` with
+their keys. ``ECO_RESUME=1 make signoff NUM_THREADS=12 SIGNOFF_THREADS=12`` takes the
+stage up after round 1 from ``eco/round1.odb``; if round 2's held database comes out with
+the same content hash, as round 1's did, the round takes up its five kept sessions.

@@ -230,3 +230,4 @@ ci_d6e88b6,CI on a clean checkout (pass; 3 threads; beside route_22's ECO round 
 ci_418f70a,CI on a clean checkout (pass; 3 threads; beside route_22's ECO round 1 in kept sessions; 42 min 3 s),,,,,,,,,418f70a,ci.rst
 route_22_eco1,ECO round 1 of route_22 (616 diodes; signal pass in nine kept router sessions: 1592 after iterations 0-8; then 905; 551; 265; 178; 115; 87; 32; 30; 67 antenna nets and 20 slew pins left),-0.771,-1.71,0.050,,30,,,,423c8ef,route22.rst
 ci_3a602e4,CI on a clean checkout (pass; 3 threads; beside route_22's ECO round 2 in kept sessions; 31 min 12 s),,,,,,,,,3a602e4,ci.rst
+route_22_eco2,ECO round 2 of route_22 (185 diodes; 21 cells at round 1's markers spread; kept router sessions: 1124 after iterations 0-8; then 412; 271; 195; 89; running),,,,,89,,,,423c8ef,route22.rst
