@@ -287,7 +287,7 @@ y = 780 to 940 um), 73 at x = 500 to 550 um, y = 850 to 950 um, and 2 elsewhere 
 shorts, 79 spacing faults, 1 cut spacing fault; 176 on met1, 92 on met2, 2 on met3, 1 on
 mcon).
 
-Session 6 (strategies 25 to 28) had begun at 00:16 UTC when the run was left to the
+Session 6 (strategies 25 to 28) had begun at 00:14 UTC when the run was left to the
 session's end. Round 2's held database and sessions 1 to 5 are kept under ``eco/`` with
 their keys. ``ECO_RESUME=1 make signoff NUM_THREADS=12 SIGNOFF_THREADS=12`` takes the
 stage up after round 1 from ``eco/round1.odb``; if round 2's held database comes out with
