@@ -292,3 +292,8 @@ session's end. Round 2's held database and sessions 1 to 5 are kept under ``eco/
 their keys. ``ECO_RESUME=1 make signoff NUM_THREADS=12 SIGNOFF_THREADS=12`` takes the
 stage up after round 1 from ``eco/round1.odb``; if round 2's held database comes out with
 the same content hash, as round 1's did, the round takes up its five kept sessions.
+
+``runs/route22_eco2.png`` shows round 2's session 5 database (89 markers; the held clock
+trunks are special wiring there and are not drawn), drawn by ``python3
+scripts/layout_picture.py build/ifrane_bve/eco/round2_chunk5.odb
+build/ifrane_bve/rules/rules.json runs/route22_eco2.png``.

@@ -99,9 +99,9 @@ figure. The table gives each target with the latest figure and the run that made
 | port registers against the mean clock arrival, and clock pin slew (sign-off `clocks`) | within 0.5 ns, the 167 early frame-store registers listed apart; 150 ps at tt | port registers 0.303 ns at most; clock pin slew 143.3 ps at tt | `signoff_route18`, c652f8e | closed |
 | global routing overflow, met1 to met4 | 0 | 0 after 14 rounds with 25%, 15%, 0% and 5% held back (34 after 50 rounds with 5% of met3 held back) | `groute_20`, a5b64be | closed |
 | setup after global routing and repair, ss and ff | 0.3 ns margin at ss | +0.002 ns and +2.691 ns; hold +0.439 ns and +0.101 ns | `groute_20`, a5b64be | setup short of its margin; hold closed |
-| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, 120 in `route_18`, DR43); the ECO rounds took them to 0 (six rounds in `signoff_route18`); with the current RTL, 246 nets after `route_22`'s route stage, for which its ECO round 1 placed 616 diodes, leaving 67 nets and 30 router markers | `groute_27`, ed3b406; `signoff_route18`, c652f8e; `route_22`, e5d6c96; `route_22_eco1`, 423c8ef | open at global routing; closed at sign-off for the earlier RTL; open for the current RTL |
+| antenna violations after global routing | 0 | 2 nets on the global router's check, which misses most nets that detailed routing then breaks (134 in `route_17`, 120 in `route_18`, DR43); the ECO rounds took them to 0 (six rounds in `signoff_route18`); with the current RTL, 246 nets after `route_22`'s route stage, for which its ECO round 1 placed 616 diodes, leaving 67 nets and 30 router markers; round 2 placed 185 diodes more, and its route had not ended when the session ended (89 markers after five kept sessions), so no antenna figure after it exists | `groute_27`, ed3b406; `signoff_route18`, c652f8e; `route_22`, e5d6c96; `route_22_eco1` and `route_22_eco2`, 423c8ef | open at global routing; closed at sign-off for the earlier RTL; open for the current RTL |
 | detailed routing violations | 0 | 1 (a met1 short) after `route_18`'s 30 iterations in 107 minutes; 0 after each of its ECO rounds, and sign-off's routing check finds none; with the current RTL, 35 after `route_22`'s route stage, 30 after ECO round 1's nine kept router sessions, with 616 diodes placed, and 89 in round 2 after five of its sessions, with 185 diodes more | `route_18`, 6ba1a98; `signoff_route18`, c652f8e; `route_22`, e5d6c96; `route_22_eco1` and `route_22_eco2`, 423c8ef | closed at sign-off for the earlier RTL; open for the current RTL |
-| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0; with the current RTL, setup -0.768 ns and hold +0.068 ns on the extraction of `route_22`'s routed database, before any ECO round | `signoff_route18`, c652f8e; `route_22`, e5d6c96 | open: capacitance, rule a; open for the current RTL: setup |
+| setup and hold after routing, IR drop, DRC, LVS, antennas, the three manufacturability rules | as the limits | sign-off of `route_18`: setup +0.060 ns and hold +0.098 ns, the worst of every mode and corner; DRC 0, LVS clean, antennas 0; no slew pin, 1 capacitance pin at ss (29.5 fF against 27.56 fF); rule a 172, rule b 0, rule c 0; with the current RTL, setup -0.768 ns and hold +0.068 ns on the extraction of `route_22`'s routed database, before any ECO round, and setup -0.771 ns, hold +0.050 ns and 20 slew pins (the worst 1.08 ns against 0.75 ns) after its ECO round 1, before any timing round | `signoff_route18`, c652f8e; `route_22`, e5d6c96; `route_22_eco1`, 423c8ef | open: capacitance, rule a; open for the current RTL: setup, slew, and every sign-off check until a run reaches sign-off |
 | rule a after the route stage (clock trunks on met3 and met4 only) | 0 | 0 pieces with the trunks held during the route (256 in `route_18`); 0 trunks with a piece after ECO round 3 of `signoff_route19` | `route_19`, 5438ce7; `signoff_route19` round 3, 5301d69 | closed at the route and ECO round 3; open at sign-off until a whole run reaches it |
 | whole `make signoff` of the current RTL | SIGNOFF PASS | not reached: `route_22`'s route stage ended with 35 router markers and 246 antenna nets, its ECO round 1 left 30 router markers and 67 antenna nets (`route_22_eco1`, 423c8ef), and round 2 stood at 89 markers after five kept router sessions when the session ended (`route_22_eco2`, 423c8ef); the last whole run, `signoff_route18` at the earlier RTL, is SIGNOFF FAIL | `route_22`, e5d6c96; `route_22_eco2`, 423c8ef; `signoff_route18`, c652f8e | open |
 | SDC views read alone in a plain timer | pass on the final database's views | pass on a trial from `route_20`'s tree stage database with estimated parasitics; no final database yet | `route_20` trial, b50b177 | open until a final database |
